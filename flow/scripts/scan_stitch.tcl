@@ -212,6 +212,48 @@ foreach index [lsort -integer [dict keys $chains]] {
         [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 
+# SCAN PORT BUFFERS
+# The chains are stitched after buffer_ports, so the scan ports get their buffers here. An
+# output buffer drives the port alone, which keeps the pin's long wire off the last flop's
+# functional loads. Each buffer starts at its pin and is legalized with the rest.
+set buffer_master [[ord::get_db] findMaster $port_buffer]
+foreach mterm [$buffer_master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+        set buffer_pin([$mterm getIoType]) [$mterm getName]
+    }
+}
+set core [$block getCoreArea]
+set port_buffers 0
+foreach index [lsort -integer [dict keys $chains]] {
+    foreach base {scan_in scan_out} {
+        set bterm [$block findBTerm "$base\[$index\]"]
+        set net [$bterm getNet]
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+        set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+        set buffer [odb::dbInst_create $block $buffer_master "${base}_${index}_buffer"]
+        set port_net [odb::dbNet_create $block "${base}_${index}_port"]
+        if {$base eq "scan_in"} {
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $port_net
+            }
+            [$buffer findITerm $buffer_pin(INPUT)] connect $net
+            [$buffer findITerm $buffer_pin(OUTPUT)] connect $port_net
+        } else {
+            $bterm disconnect
+            $bterm connect $port_net
+            [$buffer findITerm $buffer_pin(INPUT)] connect $net
+            [$buffer findITerm $buffer_pin(OUTPUT)] connect $port_net
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr port_buffers
+    }
+}
+global_connect
+puts "scan_stitch: $port_buffers scan port buffers"
+
 # CHAIN REPORT
 if {[info exists ::env(REPORTS_DIR)]} {
     set report_path "$::env(REPORTS_DIR)/scan_chains.rpt"
