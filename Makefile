@@ -208,24 +208,34 @@ checks-bad: ci-place
 	@echo "checks-bad: every bad case was refused"
 
 # SIGN-OFF
-# Both kits to GDS, then the sign-off command and our own checks on each level. Every step
-# runs, and the target fails at the end if any of them failed.
+# Both kits to GDS, then the sign-off command and our own checks on each level, both levels
+# side by side. Every step runs, and the target fails at the end if any of them failed.
 # The IR feed points are committed, because every signoff run reads the configuration. They
-# are remade here from the final layouts, and git shows any change.
-.PHONY: power-sources
-power-sources: final
-	for kit in $(KITS); do \
-	  $(ODB_PYTHON) scripts/power_sources.py $(BUILD)/$$kit/6_final.odb signoff/tisc_$$kit.sources.toml || exit 1; \
-	done
+# are remade here from the final layouts, and git shows any change. RECORD=1 writes the run's
+# figures to runs/signoff.csv.
+RECORD ?= 0
 
-.PHONY: signoff
-signoff: power-sources
+define kit_signoff
+.PHONY: sources-$(1) signoff-$(1)
+sources-$(1): $(1)-final
+	$(ODB_PYTHON) scripts/power_sources.py $(BUILD)/$(1)/6_final.odb signoff/tisc_$(1).sources.toml
+
+signoff-$(1): sources-$(1)
 	@failed=0; \
-	for kit in $(KITS); do \
-	  signoff run signoff/tisc_$$kit.toml --out $(BUILD)/signoff/tisc_$$kit || failed=1; \
-	  $(MAKE) --no-print-directory checks-$$kit || failed=1; \
-	done; \
-	exit $$failed
+	signoff run signoff/tisc_$(1).toml -j $(THREADS) $(if $(filter 1,$(RECORD)),--record) \
+	  --out $(BUILD)/signoff/tisc_$(1) > $(BUILD)/signoff_$(1).log 2>&1 || failed=1; \
+	tail -n 40 $(BUILD)/signoff_$(1).log; \
+	$(MAKE) --no-print-directory checks-$(1) || failed=1; \
+	exit $$$$failed
+endef
+
+$(foreach kit,$(KITS),$(eval $(call kit_signoff,$(kit))))
+
+.PHONY: power-sources signoff
+power-sources: $(foreach kit,$(KITS),sources-$(kit))
+
+signoff:
+	$(MAKE) -j2 -k --no-print-directory signoff-asap7 signoff-sg13g2
 
 # CI
 # Sign-off's function checks on the sources, its early checks on each placed database,
@@ -264,7 +274,8 @@ help:
 	@echo "                  repair stitch detail report groute cts timing route detail_route finish gds"
 	@echo "make place        both kits through placement and a global-route estimate, side by side"
 	@echo "make final        both kits to GDS, side by side"
-	@echo "make signoff      both kits to GDS, then signoff run and the project checks on each level"
+	@echo "make signoff      both kits to GDS, then signoff run and the project checks on each level;"
+	@echo "                  RECORD=1 also writes runs/signoff.csv"
 	@echo "make checks-KIT   the project checks on one kit's final layout; checks-bad runs their bad cases"
 	@echo "make ci           the test command: model tests, sign-off function checks, ci-place, early checks,"
 	@echo "                  floorplan check"

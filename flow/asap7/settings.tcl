@@ -111,3 +111,5 @@ foreach vt {L R SL} {
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 set rcx_rules $platform/rcx_patterns.rules
+# Sign-off extracts ASAP7 with one set of rules at every corner
+set extraction_scale {slow 1.0 fast 1.0}

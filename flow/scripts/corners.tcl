@@ -129,3 +129,41 @@ proc cell_lines {} {
   }
   return $lines
 }
+
+# EXTRACTION
+# The platform's RC file sets the cut resistances far below the kit's (IHP: 2 ohm against
+# 20), and sign-off extracts with the kit's values and scales capacitance at the slow and
+# fast corners. The flow's extraction does the same, so that its slack follows sign-off's.
+proc extract_corners {name} {
+  set file [open $::tech_lef]
+  set layer ""
+  set cut 0
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
+      set cut 0
+    } elseif {[regexp {^END\s} $line]} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+  }
+  close $file
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $::build/$name.spef
+
+  set file [open $::build/$name.spef]
+  set spef [read $file]
+  close $file
+  dict for {corner scale} $::extraction_scale {
+    if {![regsub -line {^\*C_UNIT 1 } $spef "*C_UNIT $scale " scaled]} {
+      error "$name.spef has no line '*C_UNIT 1 PF' to scale"
+    }
+    set file [open $::build/${name}_$corner.spef w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner $::build/${name}_$corner.spef
+  }
+}

@@ -16,13 +16,9 @@ write_def $build/6_final.def.tmp
 file rename -force $build/6_final.def.tmp $build/6_final.def
 
 # EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/6_final.spef
 # Each corner reads the parasitics on its own, since one reading leaves the fast corner without them.
 set_propagated_clock [all_clocks]
-read_spef -corner slow $build/6_final.spef
-read_spef -corner fast $build/6_final.spef
+extract_corners 6_final
 read_constraints_with_tree
 
 # REPORT

@@ -74,7 +74,10 @@ set tree_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set tree_root_buffer sg13g2_buf_16
 set cluster_size 8
 set cluster_diameter 100                ;# um
-set buffer_distance 100                 ;# um
+# At 100 um the tree had 17 levels and 2.34 ns of insertion, and its spread put the estimator's
+# update registers 0.37 ns after the lane accumulators they feed. At 300 um the mean insertion
+# is 1.68 ns and setup after repair went from -0.116 to +0.008 ns.
+set buffer_distance 300                 ;# um
 set port_register_spread 0.3               ;# ns, from the mean arrival at every corner
 
 # TIMING REPAIR
@@ -86,3 +89,5 @@ set diode_cell sg13g2_antennanp
 # Plain fill only, because the decap cells break Metal1 spacing (M1.b) next to routed wires.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules $platform/rcx_patterns.rules
+# Sign-off's capacitance scale at each corner, from the kit's slow and fast extraction
+set extraction_scale {slow 1.12 fast 0.88}
