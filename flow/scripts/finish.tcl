@@ -10,10 +10,10 @@ check_placement -verbose
 global_connect
 
 # FINAL DATABASE AND DEF
-# Both are written before extraction, which drops the router's patches.
-save_database 6_final.odb
+# Both are written before extraction, which drops the router's patches, and take their
+# names once the report is written.
+write_db $build/6_final.odb.tmp
 write_def $build/6_final.def.tmp
-file rename -force $build/6_final.def.tmp $build/6_final.def
 
 # EXTRACTION
 # Each corner reads the parasitics on its own, since one reading leaves the fast corner without them.
@@ -34,3 +34,6 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_c
 report_clock_skew -setup -digits 3 > $reports/clock_skew_final.txt
 report_clock_skew -hold -digits 3 >> $reports/clock_skew_final.txt
 report_cell_usage -file $reports/cell_usage_final.txt
+
+file rename -force $build/6_final.def.tmp $build/6_final.def
+file rename -force $build/6_final.odb.tmp $build/6_final.odb
