@@ -623,7 +623,9 @@ least two edges of the receiving clock.
 The design is full scan with 16 chains, each within one clock (14 on
 ``clk``, 2 on ``apb_clk``), stitched by placement. Every synchronizer stage,
 reset and data, is left off the chains. The scan ports are declared in the
-RTL, with ``scan_out`` tied low until scan is inserted.
+RTL, with ``scan_out`` tied low until scan is inserted. Each scan port gets
+its own buffer after stitching, so that ``scan_out``'s wire to the north edge
+does not load the last flop's functional fan-out.
 
 Levels, modes and timing
 ------------------------
@@ -654,6 +656,11 @@ clock in both modes. Derates are 5% early and late on cells and nets. The
 flow's own SDC leaves ``scan_en`` and ``test_mode`` free, so that hold behind
 the clock gates is repaired in both modes, and the sign-off modes set them by
 case analysis.
+
+The flow's own extraction after routing uses the kit's cut resistances (the
+platform's RC file sets them ten times lower on IHP) and the same capacitance
+scale at each corner as sign-off (1.12 slow and 0.88 fast on IHP, none on
+ASAP7), so that its slack figures can be compared with sign-off's.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -894,6 +901,13 @@ and Metal5 (IHP), and the tree is built with wire estimates for those layers.
 On IHP they have double width and spacing. ASAP7 allows no width between the
 minimum and five times it on these layers, so there they have double spacing
 at the minimum width. Leaf nets use the default rule.
+
+The IHP die is 1.6 mm wide, so the distance between repeaters on the trunk
+sets the tree's depth. At 100 um the tree had 17 levels and 2.3 ns of
+insertion at the slow corner, and the spread between branches put the
+estimator's update registers 0.37 ns after the lane accumulators that they
+feed. The IHP tree therefore places a repeater every 300 um, which gives about
+1.7 ns of insertion.
 
 In shift mode every clock gate is open and both clocks run at the shift
 period. Each scan chain stays within one clock.

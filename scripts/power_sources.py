@@ -29,12 +29,22 @@ if notch is None:
     sys.exit("power_sources: FAIL no hard placement blockage at the die origin, so the notch is unknown")
 
 
-def on_outer_edge(box):
-    if box.xMin() == die.xMin() and box.yMin() >= notch.yMax():
-        return True
-    if box.yMin() == die.yMin() and box.xMin() >= notch.xMax():
-        return True
-    return box.xMax() == die.xMax() or box.yMax() == die.yMax()
+def edge_ends(box):
+    """Centres of the squares at which a strap pin meets the outer edges."""
+    width, height = box.xMax() - box.xMin(), box.yMax() - box.yMin()
+    x, y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+    ends = []
+    if height >= width:
+        if box.yMin() == die.yMin() and box.xMin() >= notch.xMax():
+            ends.append((x, box.yMin() + width / 2))
+        if box.yMax() == die.yMax():
+            ends.append((x, box.yMax() - width / 2))
+    if width >= height:
+        if box.xMin() == die.xMin() and box.yMin() >= notch.yMax():
+            ends.append((box.xMin() + height / 2, y))
+        if box.xMax() == die.xMax():
+            ends.append((box.xMax() - height / 2, y))
+    return sorted(set(ends))
 
 
 # FEED POINTS
@@ -54,12 +64,11 @@ for name in ("VDD", "VSS"):
     layer_names = set()
     for box in boxes:
         layer = box.getTechLayer()
-        if layer.getRoutingLevel() != top or not on_outer_edge(box):
+        if layer.getRoutingLevel() != top:
             continue
-        x = (box.xMin() + box.xMax()) / 2 / micron
-        y = (box.yMin() + box.yMax()) / 2 / micron
-        points.append(f'["{layer.getName()}", {x:.3f}, {y:.3f}]')
-        layer_names.add(layer.getName())
+        for x, y in edge_ends(box):
+            points.append(f'["{layer.getName()}", {x / micron:.3f}, {y / micron:.3f}]')
+            layer_names.add(layer.getName())
     if not points:
         sys.exit(f"power_sources: FAIL {name} has no pin on an outer edge")
     print(f"power_sources: {name} {len(points)} feed points on {', '.join(sorted(layer_names))}")
