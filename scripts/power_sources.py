@@ -3,9 +3,9 @@ import sys
 
 import odb
 
-# Writes the [power] feed points for signoff: the supply pins of the top grid layer on the
-# block's outer edges. Pins on the notch walls are left out, because the chip's mesh joins
-# the block only from outside its bounding box.
+# Writes the [power] feed points for signoff: the ends of the supply pins on the block's
+# outer edges, on every layer that the grid brings to the edge. Pins on the notch walls are
+# left out, because the chip's mesh joins the block only from outside its bounding box.
 parser = argparse.ArgumentParser()
 parser.add_argument("database")
 parser.add_argument("output", help="TOML file for signoff's include list")
@@ -59,13 +59,10 @@ for name in ("VDD", "VSS"):
     boxes = [box for bterm in net.getBTerms() for pin in bterm.getBPins() for box in pin.getBoxes()]
     if not boxes:
         sys.exit(f"power_sources: FAIL {name} has no block pins")
-    top = max(box.getTechLayer().getRoutingLevel() for box in boxes)
     points = []
     layer_names = set()
     for box in boxes:
         layer = box.getTechLayer()
-        if layer.getRoutingLevel() != top:
-            continue
         for x, y in edge_ends(box):
             points.append(f'["{layer.getName()}", {x / micron:.3f}, {y / micron:.3f}]')
             layer_names.add(layer.getName())

@@ -53,19 +53,23 @@ set ground_pins {VSS}
 set rail_layers {M1 M2}
 set rail_width 0.018
 # Straps as layer, width, spacing, pitch, offset. M8 and M9 reach the outer edges, where the chip's mesh joins ours.
+# The block draws about 2.2 W/mm2 and is fed from its edges alone, so M8 and M9 are as dense as
+# the kit's 2 um width limit allows. Straps of 1.6 um at a 21.6 um pitch dropped 5% at signoff.
 set straps {
-  {M5 0.12 0.072 10.8 0.300}
+  {M5 0.216 0.12 10.8 0.300}
   {M6 0.288 0.096 10.8 0.513}
-  {M8 1.6 0.4 21.6 2.0}
-  {M9 1.6 0.4 21.6 2.0}
+  {M8 2.0 0.7 5.4 1.0}
+  {M9 2.0 0.7 5.4 1.0}
 }
 set edge_layers {M8 M9}
 # Layer pairs joined by vias, with a cut pitch where the stock arrays break the kit's spacing.
+# The stacks from M5 to M8 have at most six rows of cuts, because their M6 pads may be no
+# taller than 0.64 um (M6.W.2).
 set grid_connects {
   {M1 M2 {}}
   {M2 M5 {}}
   {M5 M6 {}}
-  {M5 M8 {0.078 0.078}}
+  {M5 M8 {0.078 0.078} {-max_rows 6}}
   {M8 M9 {0.114 0.114}}
 }
 

@@ -27,12 +27,11 @@ foreach strap $straps {
   }
 }
 foreach connect $grid_connects {
-  lassign $connect lower upper cut_pitch
+  lassign $connect lower upper cut_pitch options
   if {$cut_pitch ne ""} {
-    add_pdn_connect -grid core -layers [list $lower $upper] -cut_pitch $cut_pitch
-  } else {
-    add_pdn_connect -grid core -layers [list $lower $upper]
+    lappend options -cut_pitch $cut_pitch
   }
+  add_pdn_connect -grid core -layers [list $lower $upper] {*}$options
 }
 pdngen
 
