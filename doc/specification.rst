@@ -937,9 +937,14 @@ Power
 Nothing of ours is drawn on TopMetal2, which is left to the chip. The notch
 has no grid.
 
-On ASAP7, M6 and M8 run in the same direction. The M8 straps are placed over
-M6 straps and joined to them by via stacks through M7, each connection with
-the cut pitch that the kit's V6 spacing rule needs.
+On ASAP7 the block draws about 2.2 W/mm2 (40.3 mW on the workload) and is fed
+from its edges alone, so the drop is set by the M8 and M9 mesh. Its straps
+are 2 um wide, the kit's largest width, at a 5.4 um pitch for each net. The
+M5 straps (0.216 um at 10.8 um) are joined to M8 by via stacks through M6 and
+M7, each with the cut pitch that the kit's V6 spacing rule needs and at most
+six rows of cuts, because the kit allows no M6 shape taller than 0.64 um.
+The first routed ASAP7 layout had 1.6 um straps at a 21.6 um pitch and
+dropped 5% (run final-2).
 
 We assume that the chip's grid meets ours only where our top straps reach the
 block's outer edges, not on the notch walls, where the phase generator sits.
