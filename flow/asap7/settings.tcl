@@ -85,6 +85,8 @@ set vt_swap {_SL _L}
 set vt_share_max 0.32
 set vt_share_target 0.28
 
+set max_wire_length {}
+
 # ROUTING ESTIMATE
 set layer_adjustments {{M2 0.5} {M3 0.4} {M4 0.25} {M5 0.25} {M6 0.2} {M7 0.2}}
 
@@ -100,6 +102,8 @@ set cluster_size 20
 set cluster_diameter 40                 ;# um
 set buffer_distance 60                  ;# um
 set port_register_spread 44                ;# ps, 5% of the clk period, from the mean arrival at every corner
+
+set gate_delay {}
 
 # TIMING REPAIR
 set setup_margin 5                      ;# ps

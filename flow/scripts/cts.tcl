@@ -15,6 +15,23 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
   -distance_between_buffers $buffer_distance -repair_clock_nets -apply_ndr none
 set tree_cells [expr {[llength [$block getInsts]] - $cells_before}]
 
+# GATE DELAYS
+if {$gate_delay ne ""} {
+  lassign $gate_delay delay_cell clock_pin_name gate_patterns
+  set delayed 0
+  foreach gate [get_cells -hierarchical $gate_patterns] {
+    set clock_pin [get_pins [get_full_name $gate]/$clock_pin_name]
+    set net [get_nets -of_objects $clock_pin]
+    insert_buffer -buffer_cell $delay_cell -net [get_full_name $net] -load_pins $clock_pin \
+      -buffer_name [string map {/ _ [ _ ] _ . _} [get_full_name $gate]]_delay
+    incr delayed
+  }
+  if {$delayed != [llength [get_cells -hierarchical $gate_patterns]] || $delayed == 0} {
+    error "gate delays: $delayed buffers for [llength [get_cells -hierarchical $gate_patterns]] gates"
+  }
+  puts "gate delays: $delayed buffers of $delay_cell"
+}
+
 # LEGALIZATION
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -5,7 +5,11 @@ set block [ord::get_db_block]
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
-repair_design
+if {$max_wire_length ne ""} {
+  repair_design -max_wire_length $max_wire_length
+} else {
+  repair_design
+}
 
 # SETUP REPAIR
 # Sizing and buffering of the long nets from the estimator to the lanes, which repair_design

@@ -61,6 +61,10 @@ set vt_swap {}
 set vt_share_max {}
 set vt_share_target {}
 
+# A weak driver on a net across half the die missed setup by 0.15 ns at signoff, where the
+# flow's placement estimate saw no miss, so longer nets are buffered before timing repair.
+set max_wire_length 400                 ;# um
+
 # ROUTING ESTIMATE
 set layer_adjustments {{Metal2 0.65} {Metal3 0.5} {Metal4 0.15} {Metal5 0.15}}
 
@@ -79,6 +83,12 @@ set cluster_diameter 100                ;# um
 # is 1.68 ns and setup after repair went from -0.116 to +0.008 ns.
 set buffer_distance 300                 ;# um
 set port_register_spread 0.3               ;# ns, from the mean arrival at every corner
+
+# The lane accumulators' gated branches arrive about 0.2 ns before the estimator's update
+# registers that feed them, and those paths missed setup at signoff by 0.08 ns. Each lane's
+# two accumulator gates get one buffer ahead of their clock pin. Paths out of the
+# accumulators had 0.32 ns to spare.
+set gate_delay {sg13g2_buf_2 CLK {g_lane*/u_offset_gate/gate g_lane*/u_skew_gate/gate}}
 
 # TIMING REPAIR
 set setup_margin 0.03                   ;# ns
