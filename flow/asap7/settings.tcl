@@ -107,7 +107,9 @@ set gate_delay {}
 
 # TIMING REPAIR
 set setup_margin 5                      ;# ps
-set hold_margin 10                      ;# ps
+# Routing moved the clock arrivals by a few ps after repair, and a 10 ps margin left one
+# scan input 3.3 ps short of hold at signoff.
+set hold_margin 20                      ;# ps
 
 # ROUTING
 # ASAP7 has no antenna rules.
