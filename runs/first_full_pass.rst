@@ -142,3 +142,49 @@ routing. The flow's own extracted figures there were setup +27.4 ps at the
 slow corner and hold +2.2 ps at the fast corner, with 59,612 cells and 25.8%
 SLVT. Signoff did not run on that trial.
 
+ASAP7 again from the route stage (run final-2)
+----------------------------------------------
+
+Run final-2 took the ASAP7 placement of final-1 through the route stage again
+with the spacing-only trunk rule, then detailed routing, fill and GDS, and
+ran signoff on every check by hand. Detailed routing took 66 minutes and
+ended with 0 violations (1,179 after the first optimization pass, 554 after
+the second, 4 after the third). The flow's extracted figures were setup
++48.3 ps and hold +5.1 ps.
+
+Signoff passed timing in both modes at every corner (setup +48.3 ps at SS,
+hold +5.2 ps at FF), the clocks (port registers within 13.6 ps of the mean,
+clock slew 27.5 ps), LVS (0 shorts, 0 of 60,047 nets open), gate-level
+simulation, equivalence and crossings. Every other failure was a pending row
+with nothing left under it. The real misses were:
+
+::
+
+   fail port_buffers: 14 ports meet logic with no buffer or pad between: scan_out[0], ...
+   fail drop/VDD: 4.5947 % (at most 2), 32.2 mV at clkbuf_2_0_0_clk_regs (61.56, 38.61)
+   fail drop/VSS: 5.0247 % (at most 2), 35.2 mV at clkbuf_leaf_106_clk_regs (83.592, 127.44)
+   fail rule/M6.W.2: 30 of 'Max. vertical width of M6 : 640nm' ...
+   fail rule/V7.M7.EN.1: 3 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' ...
+
+The scan ports had no buffer for the same reason as on IHP. The M6 shapes
+that break M6.W.2 are the pads of the via stacks from M5 to M8, 54 nm wide
+and 1.54 um tall, because each stack took as many rows of cuts as the 1.6 um
+M8 strap holds. The three V7 enclosure markers lie on the same stacks.
+
+The IR figure was worse than it reads. The feed-point script took the centre
+of each M9 pin box, and a strap pin runs the whole height of the die, so
+most feed points sat in the middle of the block rather than at its edges.
+The same fault was in the IHP figure of final-1. The script now puts each
+point at the strap's end on an outer edge, as the specification says. With
+edge feeds alone, the grid of final-2 dropped 8.8% on VDD and 9.2% on VSS in
+the next run (release-1). The block draws 40.3 mW on 18,500 um2, about
+2.2 W/mm2, and the 1.6 um M8 and M9 straps at a 21.6 um pitch cannot carry
+that in from the edges. ``release_runs.rst`` gives the fix.
+
+Final-2 figures: 59,865 placed cells, 8,362 um2 of cells, utilization 50.8%
+of the core less the notch by our script (47.0% of the core by signoff's),
+26.5% SLVT, power 40.3 mW at the typical corner on the workload. Our own
+checks passed on it: scan flush of all 16 chains (526 flops on each ``clk``
+chain, 195 on each ``apb_clk`` chain), the four-state reset simulation of the
+RTL and the final netlist, the SLVT share, the latency and the floorplan.
+
