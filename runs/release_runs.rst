@@ -1,0 +1,114 @@
+Make signoff runs
+=================
+
+Run release-1 was the first ``make signoff RECORD=1`` from a clean clone
+(commit fdae18d for every flow stage). Both kits were built from synthesis to
+GDS side by side at four threads each, then signoff ran on both levels in both
+modes at every corner, and the project checks ran on each final layout. It
+took 115 minutes. Before the signoff step began, the clone was brought to
+commit 5dda13a, which changed only the feed-point script, the pending list and
+the specification. No stage input changed, so no stage ran again.
+
+Changes since final-1
+---------------------
+
+- Scan ports get their own buffers after stitching. On IHP ``scan_out[6]``
+  hung on the functional output of ``r12_error[27]``, whose 139 fF wire to the
+  north edge gave that flop 0.93 ns of clock to Q on the worst path of final-1.
+- The IHP tree places a repeater every 300 um instead of every 100 um. At
+  placement, with the same netlist, this took the mean insertion at the slow
+  corner from 2.34 ns to 1.68 ns and setup after repair from -0.116 ns to
+  +0.008 ns (200 um gave -0.005 ns). ``-balance_levels`` changed nothing.
+- The flow's own extraction uses the kit's cut resistances and sign-off's
+  capacitance scale at each corner. On the database of final-1 it then read
+  setup -0.151 ns, TNS -0.471 ns and hold +0.034 ns, against sign-off's
+  -0.151 ns, -0.471 ns and +0.033 ns. Before, it read +0.032 ns.
+- Feed points sit at the strap ends on the outer edges (see run final-2).
+- ``make signoff`` runs both levels side by side.
+
+An ECO stage on the routed IHP database was tried and left out. Setup repair
+stopped with RSZ-0074 whenever the incremental global router was started on
+the routed database, and without it the router's callbacks crashed
+(signal 11 in ``GlobalRouter::addDirtyNet``). With a fresh global route ahead
+of the incremental one, repair ran but reached only -0.091 ns, and the
+detailed router then stopped on a non-orthogonal wire left by the first
+routing (DRT-1010 on ``apb_prdata[7]``).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ASAP7
+     - IHP SG13G2
+   * - Verdict
+     - FAIL: slack; ir and drc open
+     - FAIL: slack
+   * - Setup WNS func, slow / typical / fast
+     - +45.5 / +180.3 / +249.8 ps
+     - -0.081 / +1.201 / +1.860 ns
+   * - Hold WNS func, slow / typical / fast
+     - -3.3 / -0.9 / -2.3 ps
+     - +0.160 / +0.082 / +0.017 ns
+   * - Setup WNS shift, slow / typical / fast
+     - +5.211 / +5.394 / +5.488 ns
+     - +18.15 / +20.51 / +21.73 ns
+   * - Hold WNS shift, slow / typical / fast
+     - -3.3 / -0.9 / -2.3 ps
+     - +0.160 / +0.082 / +0.017 ns
+   * - Port register skew, clock slew
+     - 12.7 ps, 24.5 ps
+     - 0.150 ns, 115 ps
+   * - DRC
+     - 30 M6.W.2, 3 V7.M7.EN.1
+     - 0 over 862 rules
+   * - LVS
+     - 0 shorts, 0 of 60,054 nets open
+     - 0 opens, 0 shorts
+   * - Static IR drop, VDD / VSS
+     - 8.77% / 9.22% (limit 2%)
+     - 1.84% (22.1 mV, limit 3%)
+   * - Power, typical corner, workload
+     - 40.3 mW
+     - 152.4 mW
+   * - Placed cells, cell area
+     - 59,872, 8,362 um2
+     - 67,334, 1,074,312 um2
+   * - Utilization of the core less the notch (our script)
+     - 50.8%
+     - 49.1%
+   * - SLVT share
+     - 26.5%
+     - not applicable
+   * - Die area
+     - 18,500.1 um2
+     - 2,429,594.1 um2
+
+Every other check passed on both levels: bench, coverage, mutants, gate-level
+simulation, equivalence, crossings, structure, placement, grid, routing,
+antennas (IHP; the ASAP7 kit has no antenna rules), parasitics, corners, clocks, electrical (the scan ports now pass
+``port_buffers``), sdc, constraints and exceptions. Our own checks passed on
+both final layouts: the scan flush of all 16 chains, the four-state reset
+simulation of the RTL and of the final netlist, TopMetal2 (no shape), the
+SLVT share, the 12-cycle latency and the floorplan. The SDC sets no
+clock-path slew limit, so there is no clock slew check of our own.
+
+The IHP miss, in sign-off's words::
+
+   fail setup/func/slow_1p08V_125C: -0.0809 ns (at least 0),
+        u_backend/estimator/upd_skew_delta[0]$_SDFF_PP1_/Q to
+        g_lane[2].u_lane/acc_skew[23]$_SDFF_PP0_/D; 7 of 15365 endpoints miss, by 0.2406 ns in all
+
+The flow's final report read the same -0.081 ns before sign-off ran. The
+update registers are clocked at 1.78 ns and the lane accumulators behind
+their gates at 1.57 ns. The second path, from ``cfg_offset_shift[1]`` to
+``upd_offset_delta[9]`` at -0.074 ns, ends in an a21oi_1 that drives 135 fF
+across 545 um. Run release-3 answers both.
+
+The ASAP7 hold miss is a single scan input, ``scan_in[14]`` through its new
+port buffer to the SI pin of ``reg_offset_value[137]``, 3.3 ps short. The
+flow's hold margin of 10 ps at repair was used up by routing. The IR drop and
+the DRC markers come from the power grid, as in final-2. Run release-2
+answers both.
