@@ -210,6 +210,36 @@ before detailed routing. Area is the cell area of the placed design.
      - not run
      - 8,352 um2, 59,731 cells
      - `First full pass <first_full_pass.rst>`_
+   * - final-2
+     - ASAP7
+     - signoff, both modes
+     - +48.3 ps (signoff, func, SS)
+     - 0
+     - +5.2 ps (FF)
+     - 0
+     - 33 (M6.W.2, V7.M7.EN.1)
+     - 8,362 um2, 59,865 cells
+     - `First full pass <first_full_pass.rst>`_
+   * - release-1
+     - ASAP7
+     - make signoff
+     - +45.5 ps (signoff, func, SS)
+     - 0
+     - -3.3 ps (SS)
+     - 0
+     - 33 (M6.W.2, V7.M7.EN.1)
+     - 8,362 um2, 59,872 cells
+     - `Make signoff runs <release_runs.rst>`_
+   * - release-1
+     - IHP
+     - make signoff
+     - -0.081 ns (signoff, func, slow)
+     - -0.241 ns
+     - +0.017 ns (fast)
+     - 0
+     - 0
+     - 1.074 mm2, 67,334 cells
+     - `Make signoff runs <release_runs.rst>`_
 
 "Not kept" marks a figure that the run printed but that was not saved before
 the next run replaced its reports. The placed pictures of place-repair
