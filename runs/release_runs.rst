@@ -112,3 +112,68 @@ port buffer to the SI pin of ``reg_offset_value[137]``, 3.3 ps short. The
 flow's hold margin of 10 ps at repair was used up by routing. The IR drop and
 the DRC markers come from the power grid, as in final-2. Run release-2
 answers both.
+
+IHP: release-3
+--------------
+
+Run release-3 was ``make signoff-sg13g2 RECORD=1`` from a clean clone at
+commit 43daa59. It made two changes, both from the paths of release-1.
+
+- Nets longer than 400 um are buffered by ``repair_design`` at placement. It
+  inserted 688 buffers on 641 nets. The a21oi_1 that drove 545 um to
+  ``upd_offset_delta[9]`` now drives a buffer, and that path left the list of
+  misses.
+- One sg13g2_buf_2 sits ahead of the clock pin of each lane accumulator gate
+  (26 gates), to clock the lane accumulators later, closer to the estimator's
+  update registers that feed them. Paths out of the accumulators had 0.32 ns
+  of slack in release-1 and have 0.34 ns now, and hold into them 0.05 ns at
+  the fast corner (both from the flow's extraction of the final layout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release-1
+     - release-3
+   * - Setup WNS func, slow / typical / fast
+     - -0.081 / +1.201 / +1.860 ns
+     - -0.051 / +1.209 / +1.868 ns
+   * - Endpoints missing setup, TNS
+     - 7, -0.241 ns
+     - 1, -0.051 ns
+   * - Hold WNS func, slow / typical / fast
+     - +0.160 / +0.082 / +0.017 ns
+     - +0.171 / +0.083 / +0.024 ns
+   * - Setup WNS shift, slow
+     - +18.15 ns
+     - +18.20 ns
+   * - Hold WNS shift, fast
+     - +0.017 ns
+     - +0.024 ns
+   * - Port register skew, clock slew
+     - 0.150 ns, 115 ps
+     - 0.154 ns, 99 ps
+   * - Static IR drop
+     - 1.84%
+     - 1.83% (22.0 mV)
+   * - DRC, LVS
+     - 0, clean
+     - 0, clean (0 opens, 0 shorts)
+   * - Power
+     - 152.4 mW
+     - 153.5 mW
+   * - Placed cells, utilization (our script)
+     - 67,334, 49.1%
+     - 67,863, 49.6%
+
+Signoff's verdict was FAIL on one item::
+
+   fail setup/func/slow_1p08V_125C: -0.050838 ns (at least 0),
+        u_backend/estimator/upd_spare[10]$_SDFF_PP0_/Q to
+        g_lane[10].u_lane/acc_skew[23]$_SDFF_PP0_/D; 1 of 15365 endpoints miss
+
+The launch register is clocked at 1.771 ns and the accumulator at 1.681 ns,
+so 90 ps of the skew remains after the gate buffer. The next step is a
+slower element ahead of the gates, because the paths out of the accumulators
+still have 0.34 ns to spare. Every other check passed, and so did our own
+checks. The routed picture is ``sg13g2_routed.png``.
