@@ -240,6 +240,16 @@ before detailed routing. Area is the cell area of the placed design.
      - 0
      - 1.074 mm2, 67,334 cells
      - `Make signoff runs <release_runs.rst>`_
+   * - release-3
+     - IHP
+     - make signoff-sg13g2
+     - -0.051 ns (signoff, func, slow)
+     - -0.051 ns
+     - +0.024 ns (fast)
+     - 0
+     - 0
+     - 1.085 mm2, 67,863 cells
+     - `Make signoff runs <release_runs.rst>`_
 
 "Not kept" marks a figure that the run printed but that was not saved before
 the next run replaced its reports. The placed pictures of place-repair
