@@ -177,3 +177,74 @@ so 90 ps of the skew remains after the gate buffer. The next step is a
 slower element ahead of the gates, because the paths out of the accumulators
 still have 0.34 ns to spare. Every other check passed, and so did our own
 checks. The routed picture is ``sg13g2_routed.png``.
+
+ASAP7: release-2
+----------------
+
+Run release-2 was ``make signoff-asap7 RECORD=1`` from a clean clone at
+commit 6ad3af2. It changed the power grid and the hold margin.
+
+- M8 and M9 straps are 2 um wide, the kit's largest width, at a 5.4 um pitch
+  for each net (1.6 um at 21.6 um before), and the M5 straps 0.216 um wide
+  (0.12 um). The stacks from M5 to M8 have at most six rows of cuts, which
+  keeps their M6 pads under the 0.64 um limit of M6.W.2. Feed points are the
+  strap ends on the outer edges on M8 and M9, 83 for VDD and 86 for VSS.
+  Before the run, an estimate of our own at placement (OpenROAD's
+  ``analyze_power_grid`` with the kit's resistances and the power spread by
+  cell area) put this grid at a fifth of the old grid's drop with the same
+  feeds.
+- The hold margin at repair went from 10 ps to 20 ps. It added about 5,100
+  hold buffers, and utilization rose from 50.8% to 53.2% of the core less
+  the notch, above the 52% target.
+
+Signoff's verdict was PASS: 27 checks passed, and frozen, macros, antenna
+(the kit has no antenna rules), rebuilt, levels, faults and record (written,
+not compared) were not applicable. Our own checks passed: the scan flush of
+all 16 chains, the four-state reset simulation of the RTL and of the final
+netlist, the SLVT share (24.3%), the latency and the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release-1
+     - release-2
+   * - Setup WNS func, SS / TT / FF
+     - +45.5 / +180.3 / +249.8 ps
+     - +43.0 / +183.2 / +252.9 ps
+   * - Hold WNS func, SS / TT / FF
+     - -3.3 / -0.9 / -2.3 ps
+     - +30.8 / +19.6 / +12.3 ps
+   * - Setup WNS shift, SS / TT / FF
+     - +5.211 / +5.394 / +5.488 ns
+     - +5.222 / +5.409 / +5.508 ns
+   * - Hold WNS shift, SS / TT / FF
+     - -3.3 / -0.9 / -2.3 ps
+     - +30.8 / +19.6 / +12.3 ps
+   * - Port register skew, clock slew
+     - 12.7 ps, 24.5 ps
+     - 12.4 ps, 22.7 ps
+   * - Static IR drop, worst rail
+     - 9.22% (limit 2%)
+     - 1.87% (13.1 mV)
+   * - DRC
+     - 30 M6.W.2, 3 V7.M7.EN.1
+     - none beyond a stock block's classes (14,294 markers in 17 rules that
+       stock blocks also have)
+   * - LVS
+     - 0 shorts, 0 of 60,054 nets open
+     - 0 shorts, 0 of 65,399 nets open
+   * - Power
+     - 40.3 mW
+     - 41.7 mW
+   * - Placed cells, cell area
+     - 59,872, 8,362 um2
+     - 65,217, 8,752 um2
+   * - Utilization (our script), SLVT share
+     - 50.8%, 26.5%
+     - 53.2%, 24.3%
+
+Detailed routing took 77 minutes and ended with 0 violations (14,818 after
+the first pass). The IR drop passes with 0.13% to spare, so the estimate at
+placement was far too hopeful and must not be trusted for the next grid
+change. The routed picture is ``asap7_routed.png``.

@@ -250,8 +250,19 @@ before detailed routing. Area is the cell area of the placed design.
      - 0
      - 1.085 mm2, 67,863 cells
      - `Make signoff runs <release_runs.rst>`_
+   * - release-2
+     - ASAP7
+     - make signoff-asap7, SIGNOFF PASS
+     - +43.0 ps (signoff, func, SS)
+     - 0
+     - +12.3 ps (FF)
+     - 0
+     - none beyond stock classes
+     - 8,752 um2, 65,217 cells
+     - `Make signoff runs <release_runs.rst>`_
 
 "Not kept" marks a figure that the run printed but that was not saved before
 the next run replaced its reports. The placed pictures of place-repair
-are ``asap7_placed.png`` and ``sg13g2_placed.png``. The reference model's
+are ``asap7_placed.png`` and ``sg13g2_placed.png``, and the routed pictures of
+release-2 and release-3 are ``asap7_routed.png`` and ``sg13g2_routed.png``. The reference model's
 loop studies are in the ``model_*.txt`` excerpts.
