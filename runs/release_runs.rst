@@ -193,8 +193,8 @@ commit 6ad3af2. It changed the power grid and the hold margin.
   ``analyze_power_grid`` with the kit's resistances and the power spread by
   cell area) put this grid at a fifth of the old grid's drop with the same
   feeds.
-- The hold margin at repair went from 10 ps to 20 ps. It added about 5,100
-  hold buffers, and utilization rose from 50.8% to 53.2% of the core less
+- The hold margin at repair went from 10 ps to 20 ps. The design grew by
+  about 5,300 cells, and utilization rose from 50.8% to 53.2% of the core less
   the notch, above the 52% target.
 
 Signoff's verdict was PASS: 27 checks passed, and frozen, macros, antenna
