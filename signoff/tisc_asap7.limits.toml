@@ -74,3 +74,8 @@ max = 30000
 [[goal]]
 figure = "bench_planted_skew_codes"
 min = 64
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+max = 18500.1
