@@ -33,17 +33,17 @@
     "inc": [],
     "plusargs": [
       "+test=workload +apb_period_ns=20",
-      "+test=rounding +apb_period_ns=20",
-      "+test=ramp_sign +apb_period_ns=20",
+      "+test=rounding,ramp_sign +apb_period_ns=20",
       "+test=override +apb_period_ns=20",
       "+test=reset_clk +apb_period_ns=20",
       "+test=reset_apb +apb_period_ns=20",
       "+test=reset_both +apb_period_ns=20",
-      "+test=busy_seed +apb_period_ns=20",
-      "+test=latency +apb_period_ns=20",
+      "+test=reset_apb_transfer +apb_period_ns=20",
+      "+test=busy_seed,latency +apb_period_ns=20",
       "+test=apb +apb_period_ns=20",
       "+test=flat_noise +apb_period_ns=20",
-      "+test=offset_range +apb_period_ns=20"
+      "+test=offset_range +apb_period_ns=20",
+      "+test=reset_apb_transfer,reset_apb +apb_period_ns=7.4"
     ]
   },
   "spec": "doc/specification.rst",

@@ -147,8 +147,12 @@ Findings
        and the chip sees a full rectangle over the phase generator.
      - The ASAP7 hand-off adds a one-layer technology LEF supplement of our
        own, and the integration notes give the notch's coordinates.
-     - a hand-off test that reads the stock technology LEF, the supplement
-       and the abstract in OpenROAD and finds the notch
+     - ``scripts/handoff_test.tcl`` in ``make handoff``, which reads the
+       stock technology LEF, the supplement and the abstract in OpenROAD and
+       finds the notch open on OVERLAP and on every layer at the frozen
+       coordinates (passes on release-2 and release-3), and
+       ``make handoff-bad``, in which it refuses an abstract without the
+       notch
    * - S1
      - high
      - After convergence the input goes flat with a few LSB of lane noise.
@@ -195,13 +199,14 @@ Findings
        settle counter restarts on the mixed latency, and the stream can be
        marked valid for a few cycles before the resend of the defaults
        arrives.
-     - None yet. The case is open and listed here. A fix would hold the APB
-       registers until the acknowledge of a transfer in flight has fallen,
-       or clear RUN on the ``clk`` side when the request falls without an
-       acknowledge.
-     - not covered. ``+test=reset_apb`` applies the reset in each APB cycle
-       of a transfer, but simulation has no metastability, so it cannot show
-       a mixed copy
+     - Fixed after the freeze. The ``clk`` side has its own reset
+       synchronizer of ``apb_rst_n``, loads no configuration while it is
+       asserted, and holds the stream (``m_axis_tvalid`` low, words in
+       flight dropped) and the estimator updates from the assertion until
+       the resend has been loaded, which overwrites every copy register.
+     - ``+test=reset_apb_transfer`` at both kits' clock ratios and at 1.35
+       ``clk`` periods: ``apb_rst_n`` in each ``clk`` cycle of a
+       configuration load and of an accumulator read
 
 Lesser doubts
 -------------

@@ -244,10 +244,15 @@ Resets
      - 2
      - none
    * - ``apb_rst_n`` alone
-     - ``apb_pready`` falls at once. The APB registers read their reset
-       values, and STATUS reads 0x1 until the resend of the defaults has been
-       acknowledged. That resend clears RUN, which stops the stream. The
-       accumulators keep their values.
+     - ``apb_pready`` and ``m_axis_tvalid`` fall at once. The APB registers
+       read their reset values, and STATUS reads 0x1 until the resend of the
+       defaults has been acknowledged. The ``clk`` side loads no
+       configuration from the assertion until its second edge after the
+       release. From the assertion until it loads the resend, no sample
+       cycle is valid, no word leaves with ``m_axis_tvalid`` high and no
+       estimator update is applied. The resend clears RUN, so the stream
+       stays stopped until software sets RUN. The accumulators keep their
+       values.
      - none
      - 2
    * - both
@@ -261,13 +266,21 @@ Resets
 A reset of one domain needs no cycles of the other clock, which may be
 stopped meanwhile.
 
+The two clocks are asynchronous, but their ratio is bounded. The
+``apb_clk`` period must be at least 0.68 ``clk`` periods, which the
+testbench covers from 0.68 to 5.6 (the products run 5.6 on ASAP7 and 3.66 on
+SG13G2). Below about 0.56 the acknowledge of a transfer abandoned by an APB
+reset can reach the APB side after it has started the resend, which then
+takes it for the resend's acknowledge and never sends the configuration.
+
 The stream obeys two rules around ``rst_n``:
 
-- ``m_axis_tvalid`` is low in every cycle in which ``rst_n`` is low. It falls
-  without waiting for a ``clk`` edge.
+- ``m_axis_tvalid`` is low in every cycle in which ``rst_n`` is low, and
+  from the assertion of ``apb_rst_n`` until the ``clk`` side has loaded the
+  resend that follows it. It falls without waiting for a ``clk`` edge.
 - ``m_axis_tdata`` is zero whenever the word is invalid, except that after
-  ``rst_n`` is asserted it may still carry data for up to two cycles while
-  ``m_axis_tvalid`` is already low.
+  ``rst_n`` or ``apb_rst_n`` is asserted it may still carry data for up to
+  two cycles while ``m_axis_tvalid`` is already low.
 
 After its own reset the APB side sends the whole configuration once. After a
 ``clk`` reset alone it sends it again when it sees CONFIGURED low. Until that
@@ -285,10 +298,13 @@ either with ``apb_pslverr`` or with the accumulator's value after the reset,
 depending on when the APB side sees CONFIGURED fall. Both outcomes are
 correct.
 
-The configuration transfer keeps its data stable on the APB side while the
-``clk`` side may still be loading only if the ``apb_clk`` period exceeds 2.5
-``clk`` periods, because after an APB reset the defaults load one
-``apb_clk`` edge after the request falls. ASAP7 has 5.6 and SG13G2 3.66.
+The ``clk`` side sees ``apb_rst_n`` through a reset synchronizer of its own,
+which asserts without a ``clk`` edge. A load edge that meets the assertion
+can leave a copy that mixes the previous configuration with the transfer in
+flight, because the APB side's data and the blocking signal change
+asynchronously to ``clk``. That copy is never used for a valid word or an
+update, since the stream and the updates stay held until the resend has
+been loaded, and the resend overwrites every copy register.
 
 Special inputs
 --------------

@@ -575,6 +575,8 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``apb_rst_n`` the ``apb_clk`` domain.
 Both are asserted asynchronously, active low, and released synchronously by a
 reset synchronizer of two stages in each domain, which test mode bypasses.
+``apb_rst_n`` has a second synchronizer on ``clk``, which blocks the
+configuration copy while the APB registers reset.
 All other flip-flops reset synchronously or not at all: no scan flip-flop of
 ASAP7 has an asynchronous reset. Reset fan-out is registered per region, and
 each region register feeds its region alone.
@@ -593,9 +595,12 @@ each region register feeds its region alone.
        ``apb_pslverr``, and resends the configuration.
      - 2 cycles of ``clk``
    * - ``apb_rst_n`` alone
-     - ``apb_pready`` falls at once. APB registers return to their defaults
-       (RUN = 0), a transfer in flight is abandoned, and the defaults are
-       resent, which stops the stream.
+     - ``apb_pready`` and ``m_axis_tvalid`` fall at once. APB registers
+       return to their defaults (RUN = 0), a transfer in flight is
+       abandoned, and the defaults are resent. The ``clk`` side sees the
+       reset through its own synchronizer, loads nothing while it is
+       asserted, and holds the stream and the estimator updates off until
+       the resend has been loaded.
      - 2 cycles of ``apb_clk``
    * - both
      - both of the above; the stream starts once software sets RUN.
@@ -812,6 +817,27 @@ box. A later RTL change needs the same review as a change of the plan.
 
 On ASAP7 at most 32% of the cells are SLVT, counted by our own script on the
 final layout.
+
+Changes since the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is unchanged. The RTL has one change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The ``clk`` side gets a reset synchronizer of its own for
+       ``apb_rst_n``. While it is asserted the ``clk`` side loads no
+       configuration, and from its assertion until the resend has been
+       loaded no sample cycle is valid, ``m_axis_tvalid`` is low, the words
+       in flight are dropped and no estimator update is applied.
+     - Design review S5. An APB reset during a configuration load could
+       leave a ``clk`` copy that mixed the previous configuration with
+       default and changing bits, and the stream could be marked valid under
+       it. ``apb_rst_n`` reaches ``m_axis_tvalid`` through the new
+       synchronizer, so the SDC bounds that path by one ``clk`` period.
 
 Regions and pins
 ~~~~~~~~~~~~~~~~

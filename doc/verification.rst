@@ -31,10 +31,17 @@ specification allows and drop every model that disagrees with the design.
 The two synchronizer stages hold the reset for the first two edges after
 ``rst_n`` rises and the region registers pass it on at the third, so the
 earliest edge at which the ``clk`` side may leave reset is the fourth.
-Nothing queued by ``apb_rst_n`` is loaded while it is low, because the APB
-side starts no transfer in reset. A transfer must be loaded before STATUS
-shows it done, so a model that has not loaded it by then is dropped as well.
-Models that agree on everything the future depends on are merged.
+No model loads anything while the ``clk`` side sees ``apb_rst_n``, that is
+from its fall until the second ``clk`` edge after it rises, and a transfer
+abandoned by ``apb_rst_n`` is never loaded afterwards. A transfer must be
+loaded before STATUS shows it done, and before the slave acts on the next
+write, so a model that has not loaded it by then is dropped as well. Models
+that agree on everything the future depends on are merged.
+
+From the fall of ``apb_rst_n`` until the ``clk`` side loads the resend, the
+models hold every sample cycle invalid and apply no update. The words still
+in the pipeline at the fall are dropped as well, because the resend clears
+RUN and the stream must stay stopped until software sets RUN again.
 Accumulator reads are compared with the values that each model held while the
 read was served.
 
@@ -54,7 +61,9 @@ that waits across ``apb_rst_n`` is served afterwards onto the defaults. A
 write that met the reset before its first access edge must have no effect.
 
 Every run has a watchdog in ``clk`` cycles and ends with ``BENCH PASS`` or
-``BENCH FAIL``.
+``BENCH FAIL``. Sign-off takes at most twelve runs, so ``+test=`` also takes
+names joined by commas, which run one after another in one simulation with
+both resets and the bench's own state returned to power-up in between.
 
 Rules checked in every run
 --------------------------
@@ -63,8 +72,10 @@ Rules checked in every run
   every cycle, and ``sel_phase`` is a legal selection word.
 - ``m_axis_tvalid`` falls within 1 ps of ``rst_n`` falling and is low in every
   cycle in which ``rst_n`` is low (finding L4).
+- ``m_axis_tvalid`` falls within 1 ps of ``apb_rst_n`` falling and stays low
+  until software has set RUN again.
 - ``m_axis_tdata`` is zero while ``m_axis_tvalid`` is low, except in the two
-  cycles after ``rst_n`` is asserted.
+  cycles after ``rst_n`` or ``apb_rst_n`` is asserted.
 - ``apb_pready`` falls within 1 ps of ``apb_rst_n`` falling and stays low
   while ``apb_rst_n`` is low and for two ``apb_clk`` edges after it rises
   (finding S4).
@@ -79,7 +90,9 @@ Runs
 
 Every run is listed in the ``bench`` section of ``designs/tisc_asap7.json``
 with ``+apb_period_ns=5`` and of ``designs/tisc_sg13g2.json`` with
-``+apb_period_ns=20``. Sign-off adds the ``clk`` period of each kit. The
+``+apb_period_ns=20``, except the last row below. Sign-off adds the ``clk``
+period of each kit. ``rounding`` and ``ramp_sign`` run as one entry, as do
+``busy_seed`` and ``latency``. The
 identifiers in the last column are findings of the Cumbres-TISC design review
 or sections of the two specifications.
 
@@ -152,10 +165,11 @@ or sections of the two specifications.
      - The first accumulator read ends with ``apb_pslverr`` and STATUS shows
        BUSY. No accumulator read returns OKAY before the resend can have
        ended. A waiting access is served after the reset, a write with OKAY.
-       The defaults are resent and the stream stops and stays off until RUN is
-       written again after the latency. Accumulators keep their values. The
-       ``clk`` side loads the abandoned resend with the data held since its
-       request, and the skew accumulators read back against the model.
+       The stream stops at once and stays off until RUN is written again
+       after the latency. Accumulators keep their values. The ``clk`` side
+       loads nothing while it sees ``apb_rst_n`` and never loads the
+       abandoned resend, and the skew accumulators read back against the
+       model.
      - L3, S2, S4
    * - ``+test=reset_both``
      - As ``reset_apb`` with both resets in a random order, without the
@@ -163,6 +177,31 @@ or sections of the two specifications.
        ``apb_rst_n`` has been low for two ``apb_clk`` cycles.
      - As ``reset_apb``, with the accumulators back at their reset values.
      - L3, and the row for both resets in the interface specification
+   * - ``+test=reset_apb_transfer``
+     - Traffic as in ``reset_clk``, then every register away from its
+       default: RUN set with both enables clear, every lane's offset and
+       skew overridden to non-zero values, and the other fields changed, so
+       that neither this configuration nor the defaults allow an update.
+       One ``apb_rst_n`` pulse in each ``clk`` cycle from the one before the
+       request reaches the ``clk`` side until the APB side has dropped the
+       request of a SEED write (cycles -1 to 19 on ASAP7, -1 to 14 on IHP),
+       and in each ``clk`` cycle of all four phases of an accumulator read
+       (-1 to 35 and -1 to 25). Every write changes the seed, so each load
+       shows on ``sel_phase``.
+     - No load while the ``clk`` side sees ``apb_rst_n``. No valid word from
+       the fall until RUN is written again. After each pulse the first
+       accumulator read ends with ``apb_pslverr``, STATUS shows BUSY, the
+       resend is loaded, SEED, LATENCY and one OVERRIDE read their defaults,
+       and the stream returns once the configuration and RUN are written
+       again. All 26 accumulators read at the end equal their values before
+       the first pulse.
+     - S5, and the row for ``apb_rst_n`` in the interface specification
+   * - ``+test=reset_apb_transfer,reset_apb`` at a faster ``apb_clk``
+     - Both runs with an ``apb_clk`` period of 1.35 ``clk`` periods (1.2 ns
+       on ASAP7, 7.4 ns on IHP), the shortest at which the resend still
+       outlasts the pipeline.
+     - As the two runs above.
+     - the clock ratio of the interface specification
    * - ``+test=busy_seed``
      - Nothing planted, the tone. 30%, 100% and 90% of lanes busy at random,
        then the odd lanes held busy. SEED written as 0 twice, then 1 and
@@ -264,10 +303,85 @@ each entry of the plusargs list::
    signoff run signoff/tisc_asap7.toml --only design,bench
    signoff run signoff/tisc_sg13g2.toml --only design,bench
 
-The build takes about 15 s on four threads and the twelve runs about 5 s
-together on either kit. ``+seed=N`` draws other random choices. ``+debug``
-shows every error, and with ``+debug_from=C +debug_to=C`` it lists the open
-models at each edge and why each dropped model disagreed.
+The build takes about 15 s on four threads, and the twelve runs take 2.9 s
+together on ASAP7 and 2.3 s on IHP. ``+test=reset_apb_transfer`` is the
+longest, at 59,000 ``clk`` cycles on ASAP7 and 29,000 on IHP, because every
+pulse is followed by 19 register writes. ``+seed=N`` draws other random
+choices. ``+debug`` shows every error, and with ``+debug_from=C
++debug_to=C`` it lists the open models at each edge and why each dropped
+model disagreed.
+
+Reset clauses
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clause
+     - ``rst_n``
+     - ``apb_rst_n``
+   * - alone, in mid-traffic
+     - ``reset_clk``, four pulses
+     - ``reset_apb``, six pulses
+   * - an access in the first ``apb_clk`` cycle after the reset ends
+     - ``reset_clk``, accumulator and CTRL reads
+     - ``reset_apb`` and ``reset_apb_transfer``, accumulator, STATUS and
+       CTRL reads
+   * - at the minimum length of the interface specification
+     - every pulse of ``reset_clk`` is two ``clk`` cycles
+     - every pulse is two ``apb_clk`` cycles
+   * - in each cycle of a configuration transfer
+     - ``reset_clk``, each ``clk`` cycle
+     - ``reset_apb``, each ``apb_clk`` cycle, and ``reset_apb_transfer``,
+       each ``clk`` cycle
+   * - in each cycle of an accumulator read, both directions
+     - ``reset_clk``, each ``clk`` cycle
+     - ``reset_apb``, each ``apb_clk`` cycle, and ``reset_apb_transfer``,
+       each ``clk`` cycle
+   * - both together
+     - ``reset_both``, each ``apb_clk`` cycle of a transfer and a read
+     - ``reset_both``
+
+Faults found by these runs
+--------------------------
+
+The first ``reset_apb_transfer`` runs failed on both kits and found three
+faults of the first S5 fix. The runs that follow were made at other
+``apb_clk`` periods with the ASAP7 ``clk`` and seeds 1 to 4, and repeated at
+the IHP ``clk`` for the second row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 14 14
+
+   * - Fault
+     - Case
+     - ``apb_clk`` period
+     - State
+   * - ``sel_phase`` frozen
+     - ``apb_rst_n`` falls between the load edge of a transfer that changes
+       the seed and the second-cycle copy. The copy gate stayed closed, so
+       the seed flag of the selector stayed set and the LFSR reloaded the
+       seed at every edge until the resend.
+     - every ratio tried, 0.68 to 5.6 ``clk`` periods
+     - fixed, the second-cycle copy is no longer blocked
+   * - valid words of zeros
+     - The resend is loaded less than twelve cycles after the fall, so words
+       of sample cycles before the fall left with ``m_axis_tvalid`` high,
+       after R12 had loaded zeros, while RUN was clear.
+     - 1.3 ``clk`` periods and below
+     - fixed, the valid bits from R6 on are cleared while the stream is held
+   * - resend lost
+     - The acknowledge of the abandoned transfer reaches the APB side after
+       it has left reset and started the resend, which then ends without a
+       load. STATUS reads 0x2 while the ``clk`` side keeps the old
+       configuration and holds the stream.
+     - 0.56 ``clk`` periods and below
+     - outside the clock ratio that the interface specification allows
+
+After the fixes every run passes on both kits, both ``reset_apb_transfer``
+entries included.
 
 What is not covered
 -------------------
@@ -277,11 +391,24 @@ What is not covered
   under Correction.
 - The offset extreme codes are checked on a flat input only, because the far
   lane's samples clip at the converter's range.
-- The APB data must stay stable while the ``clk`` side may still load an
-  abandoned transfer. At the ASAP7 ratio of 5.6 ``clk`` periods to one
-  ``apb_clk`` period the ``clk`` side has loaded it before the APB side sees
-  the reset, so ``+test=reset_apb`` gives this check force at the IHP ratio
-  of 3.66 only.
+- Simulation has no metastability, so the mixed copy of finding S5 cannot
+  arise. ``reset_apb_transfer`` checks the ports that such a copy would
+  reach. The one cycle in which the APB registers still change after the
+  fall of ``apb_rst_n`` (the SKEW_SHIFT write held on the bus in
+  ``reset_apb``) falls inside the window in which the ``clk`` side loads
+  nothing, so it is seen at no port at any ratio. Mutant 94, which takes
+  that write into SKEW_SHIFT, therefore survives on both kits. We found no
+  legal stimulus that shows it, and the only ones that would (a shorter
+  ``apb_rst_n`` or ``test_mode`` high) are outside the interface.
+- After ``apb_rst_n`` the models may load the resend from the second
+  ``clk`` edge after the release, although the APB side cannot raise its
+  request before its third ``apb_clk`` edge. The bound on the end of the
+  resend is therefore up to three ``apb_clk`` cycles early, and a slave
+  that serves accumulator reads while the resend is still in flight passes
+  (mutant 104 survives on both kits).
+- Only the ``clk`` side's pulses of ``reset_clk`` and the ``apb_clk``
+  pulses of ``reset_apb`` start from a random point in the traffic. The
+  start state is otherwise always that of a run from power-up.
 - ``scan_en`` and ``test_mode`` are held low. Scan and the reset bypass are
   left to the gate-level and scan checks.
 - The other clock is never stopped during a one-sided reset, although the

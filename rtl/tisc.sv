@@ -49,6 +49,16 @@ module tisc
     .rst_out_n(apb_rst_sync_n)
   );
 
+  // The clk side's view of the APB reset blocks configuration loads while the APB registers reset.
+  logic apb_rst_clk_sync_n;
+
+  tisc_reset_sync u_apb_reset_clk_sync (
+    .clk(clk),
+    .rst_in_n(apb_rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(apb_rst_clk_sync_n)
+  );
+
   // CONTROL
   logic cfg_run;
   logic cfg_offset_en;
@@ -64,6 +74,7 @@ module tisc
   logic [LANES*OFFSET_W-1:0] cfg_offset_value;
   logic [LANES*SKEW_W-1:0] cfg_skew_value;
   logic stream_enable;
+  logic config_held;
   logic [LANES*ACC_W-1:0] acc_offset;
   logic [LANES*ACC_W-1:0] acc_skew;
 
@@ -82,6 +93,7 @@ module tisc
     .apb_pslverr(apb_pslverr),
     .clk(clk),
     .clk_rst_sync_n(clk_rst_sync_n),
+    .apb_rst_clk_sync_n(apb_rst_clk_sync_n),
     .scan_en(scan_en),
     .cfg_run(cfg_run),
     .cfg_offset_en(cfg_offset_en),
@@ -97,6 +109,7 @@ module tisc
     .cfg_offset_value(cfg_offset_value),
     .cfg_skew_value(cfg_skew_value),
     .stream_enable(stream_enable),
+    .config_held(config_held),
     .acc_offset(acc_offset),
     .acc_skew(acc_skew)
   );
@@ -201,6 +214,7 @@ module tisc
   ) u_backend (
     .clk(clk),
     .clk_rst_sync_n(clk_rst_sync_n),
+    .config_held(config_held),
     .r5_x(r5_x),
     .r5_coef(r5_coef),
     .r5_tag(r5_tag),
@@ -225,8 +239,8 @@ module tisc
   logic [LANES-1:0] pair;
 
   assign pair = upd_spare | upd_primary;
-  assign commit_offset = upd_offset_valid & cfg_run & cfg_offset_en & ~|(cfg_offset_ovr & pair) & ~|offset_blocked;
-  assign commit_skew = upd_skew_valid & cfg_run & cfg_skew_en & ~|(cfg_skew_ovr & pair) & ~|skew_blocked;
+  assign commit_offset = upd_offset_valid & cfg_run & ~config_held & cfg_offset_en & ~|(cfg_offset_ovr & pair) & ~|offset_blocked;
+  assign commit_skew = upd_skew_valid & cfg_run & ~config_held & cfg_skew_en & ~|(cfg_skew_ovr & pair) & ~|skew_blocked;
 
   // SCAN
   // Tied low until scan insertion stitches the chains.

@@ -6,6 +6,7 @@ module tisc_backend
 ) (
   input  logic clk,
   input  logic clk_rst_sync_n,
+  input  logic config_held,
   input  logic [LANES*X_W-1:0] r5_x,
   input  logic [LANES*SKEW_W-1:0] r5_coef,
   input  logic [LANES*LANE_W-1:0] r5_tag,
@@ -113,8 +114,10 @@ module tisc_backend
   logic tail_valid;
   logic [12:7] word_valid;            // R7 to R12
 
+  // Words in flight when an APB reset starts are dropped, because the resend can arrive before
+  // they leave and would otherwise let them out under RUN = 0.
   always_ff @(posedge clk) begin
-    if (region_reset) begin
+    if (region_reset || config_held) begin
       r6_valid <= 1'b0;
       tail_valid <= 1'b0;
       word_valid <= '0;
@@ -129,8 +132,8 @@ module tisc_backend
   // invalid word never carries data.
   logic output_load;
 
-  assign output_load = word_valid[11] & !region_reset;
-  assign m_axis_tvalid = word_valid[12] & clk_rst_sync_n;
+  assign output_load = word_valid[11] & !region_reset & !config_held;
+  assign m_axis_tvalid = word_valid[12] & clk_rst_sync_n & !config_held;
 
   // CORRECTORS
   logic [SLOTS*DERIV_W-1:0] derivative;

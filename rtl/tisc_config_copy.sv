@@ -4,6 +4,7 @@ module tisc_config_copy
 (
   input  logic clk,
   input  logic clk_rst_sync_n,
+  input  logic apb_rst_clk_sync_n,          // apb_rst_n, released on clk
   input  logic scan_en,
 
   input  logic config_request,
@@ -35,7 +36,8 @@ module tisc_config_copy
   output logic [LANES-1:0] cfg_skew_ovr,
   output logic [LANES*OFFSET_W-1:0] cfg_offset_value,
   output logic [LANES*SKEW_W-1:0] cfg_skew_value,
-  output logic stream_enable
+  output logic stream_enable,
+  output logic config_held
 );
 
   localparam logic RUN_INIT = 1'b0;
@@ -67,10 +69,28 @@ module tisc_config_copy
 
   always_comb begin
     load = 1'b0;
-    if (request_sync && !config_acknowledge && !region_reset) begin
+    if (request_sync && !config_acknowledge && !region_reset && apb_rst_clk_sync_n) begin
       load = 1'b1;
     end
   end
+
+  // APB RESET HOLD
+  // apb_rst_n can meet a load edge, and the copy can then mix the previous configuration with the
+  // transfer in flight. From the assertion until the resend is loaded, the stream and the updates
+  // are held off, so no word is formed or leaves under such a copy.
+  logic apb_reset_hold;
+
+  always_ff @(posedge clk) begin
+    if (region_reset) begin
+      apb_reset_hold <= 1'b0;
+    end else if (!apb_rst_clk_sync_n) begin
+      apb_reset_hold <= 1'b1;
+    end else if (load) begin
+      apb_reset_hold <= 1'b0;
+    end
+  end
+
+  assign config_held = apb_reset_hold || !apb_rst_clk_sync_n;
 
   // COPY
   logic copy_clk;
@@ -141,6 +161,6 @@ module tisc_config_copy
     end
   end
 
-  assign stream_enable = cfg_run && settle_count == 4'd0 && !mode_changed;
+  assign stream_enable = cfg_run && settle_count == 4'd0 && !mode_changed && !config_held;
 
 endmodule

@@ -17,6 +17,7 @@ module tisc_control
 
   input  logic clk,
   input  logic clk_rst_sync_n,
+  input  logic apb_rst_clk_sync_n,
   input  logic scan_en,
   output logic cfg_run,
   output logic cfg_offset_en,
@@ -32,6 +33,7 @@ module tisc_control
   output logic [155:0] cfg_offset_value,
   output logic [103:0] cfg_skew_value,
   output logic stream_enable,
+  output logic config_held,
   input  logic [311:0] acc_offset,
   input  logic [311:0] acc_skew
 );
@@ -100,6 +102,7 @@ module tisc_control
   tisc_config_copy u_config_copy (
     .clk(clk),
     .clk_rst_sync_n(clk_rst_sync_n),
+    .apb_rst_clk_sync_n(apb_rst_clk_sync_n),
     .scan_en(scan_en),
     .config_request(config_request),
     .config_acknowledge(config_acknowledge),
@@ -129,7 +132,8 @@ module tisc_control
     .cfg_skew_ovr(cfg_skew_ovr),
     .cfg_offset_value(cfg_offset_value),
     .cfg_skew_value(cfg_skew_value),
-    .stream_enable(stream_enable)
+    .stream_enable(stream_enable),
+    .config_held(config_held)
   );
 
   tisc_accumulator_read u_accumulator_read (

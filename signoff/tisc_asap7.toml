@@ -33,7 +33,7 @@ reason = "asserted asynchronously, released by the two-stage reset synchronizer 
 scheme = "reset"
 from = ["apb_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously, released by the two-stage reset synchronizer on apb_clk"
+reason = "asserted asynchronously, released by two-stage reset synchronizers on apb_clk and on clk; the clk one blocks configuration loads while the APB registers reset"
 
 [[crossing]]
 scheme = "other"

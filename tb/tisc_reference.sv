@@ -200,6 +200,10 @@ package tisc_reference;
     longint skew_delta;
     int collisions;                     // override loads at the edge of an update of their lane
 
+    // APB reset hold
+    bit hold;                           // set while the clk side sees apb_rst_n, cleared by the next load
+    bit output_zero;                    // R12 took zeros at the last edge
+
     // hypothesis
     bit in_reset;
     int queue_index;
@@ -272,6 +276,8 @@ package tisc_reference;
       foreach (valid_history[index]) valid_history[index] = 1'b0;
       offset_write = 1'b0;
       skew_write = 1'b0;
+      hold = 1'b0;
+      output_zero = 1'b0;
     endfunction
 
     function tisc_model copy();
@@ -281,11 +287,13 @@ package tisc_reference;
     endfunction
 
     // Two hypotheses that agree on everything the future depends on are one. Data of an invalid
-    // sample cycle never reaches a valid word or an update, and while RUN is clear the settle
-    // counter does not matter, because the load that sets RUN reloads it.
+    // sample cycle never reaches a valid word or an update, and while RUN is clear neither the
+    // settle counter nor the APB reset hold matters, because the load that sets RUN reloads the one
+    // and clears the other.
     function bit same(tisc_model other);
       if (cfg != other.cfg || lfsr != other.lfsr) return 1'b0;
-      if (cfg.run && settle != other.settle) return 1'b0;
+      if (cfg.run && (settle != other.settle || hold != other.hold)) return 1'b0;
+      if (output_zero != other.output_zero) return 1'b0;
       if (in_reset != other.in_reset || queue_index != other.queue_index) return 1'b0;
       if (next_rotation != other.next_rotation || next_repeat != other.next_repeat) return 1'b0;
       if (next_start != other.next_start || spare != other.spare) return 1'b0;
@@ -404,7 +412,7 @@ package tisc_reference;
     endfunction
 
     // The shifts and MIN_SLOPE of cycle n + 12, the rest of cycle n + 13.
-    function void decide_update(int sample);
+    function void decide_update(int sample, bit held);
       int index;
       bit word_valid;
       config_t earlier;
@@ -424,7 +432,7 @@ package tisc_reference;
       write_primary = primary_lane;
       offset_write = 1'b0;
       skew_write = 1'b0;
-      if (!word_valid || !cfg.run) return;
+      if (!word_valid || !cfg.run || held) return;
 
       if (cfg.offset_enable && !cfg.offset_override[spare_lane] && !cfg.offset_override[primary_lane]) begin
         delta = limit(error >>> (4 + int'(earlier.offset_shift)), OFFSET_STEP_MAX);
@@ -445,12 +453,16 @@ package tisc_reference;
     endfunction
 
     // ONE CYCLE
-    function void evaluate();
+    // reset_seen is the clk side's synchronized view of apb_rst_n, low or not yet released.
+    function void evaluate(bit reset_seen);
       int index;
       int word;
+      bit held;
+      bit words_valid;
       index = ring(cycle);
+      held = hold || reset_seen;
       cfg_history[index] = cfg;
-      valid_history[index] = cfg.run && settle == 0;
+      valid_history[index] = cfg.run && settle == 0 && !held;
       spare_history[index] = spare;
       repeat_history[index] = repeat_instant;
       rotation_history[index] = rotation;
@@ -460,13 +472,14 @@ package tisc_reference;
       end
       shuffle(cycle - 2);
       correct(cycle - 3);
-      decide_update(cycle - 13);
+      decide_update(cycle - 13, held);
 
       expect_sel = encode_word(spare, repeat_instant, rotation);
       word = ring(cycle - 12);
-      expect_valid = valid_history[ring(cycle - 13)] && valid_history[word] && valid_history[ring(cycle - 11)];
+      words_valid = valid_history[ring(cycle - 13)] && valid_history[word] && valid_history[ring(cycle - 11)];
+      expect_valid = words_valid && !held;
       expect_data = '0;
-      if (expect_valid)
+      if (words_valid && !output_zero)
         for (int slot = 0; slot < SLOTS; slot++)
           expect_data[14*slot +: 14] = 14'(out_y[word][slot]);
     endfunction
@@ -477,10 +490,21 @@ package tisc_reference;
       cycle++;
     endfunction
 
-    function void edge_normal(bit load, config_t content);
+    // The synchronizer asserts between edges, so a sample cycle and an update judged in the middle
+    // of the cycle are withdrawn when it asserted after that. The stream stays stopped from the
+    // assertion on, so the samples still in the pipeline never make a valid word either.
+    function void edge_normal(bit load, config_t content, bit reset_seen);
       int index;
       logic [12:0] changed;
       index = ring(cycle);
+      if (hold || reset_seen) begin
+        for (int back = 0; back <= 13; back++) valid_history[ring(cycle - back)] = 1'b0;
+        offset_write = 1'b0;
+        skew_write = 1'b0;
+      end
+      output_zero = hold || reset_seen;
+      if (reset_seen) hold = 1'b1;
+      else if (load) hold = 1'b0;
       changed = (content.offset_override ^ cfg.offset_override) | (content.skew_override ^ cfg.skew_override);
       if (load && (offset_write || skew_write) && changed[write_spare] | changed[write_primary]) collisions++;
       if (offset_write) begin

@@ -163,8 +163,7 @@ module tisc_tb;
     config_t content;
     logic must;
     logic resend;
-    logic barred;                         // a write that met apb_rst_n before the slave could act on it
-    logic held;                           // queued by apb_rst_n, so not loaded while it is low
+    logic barred;                         // never loaded: abandoned by apb_rst_n, or met it before the slave acted
   } entry_t;
 
   tisc_model models[$];
@@ -174,6 +173,8 @@ module tisc_tb;
   int edges_after_rise = 0;
   int edges_since_fall = 0;
   real fall_time = 0.0;
+  int edges_since_apb_fall = 3;
+  real apb_fall_time = -1.0e6;
   int peak_models = 1;
   int compared_words = 0;
   bit read_active = 1'b0;
@@ -189,7 +190,6 @@ module tisc_tb;
     entry.must = 1'b1;
     entry.resend = 1'b0;
     entry.barred = 1'b0;
-    entry.held = 1'b0;
     load_queue.push_back(entry);
   endfunction
 
@@ -202,7 +202,6 @@ module tisc_tb;
     entry.must = 1'b1;
     entry.resend = 1'b1;
     entry.barred = 1'b0;
-    entry.held = 1'b0;
     load_queue.push_back(entry);
     resend_index = load_queue.size() - 1;
   endfunction
@@ -212,6 +211,26 @@ module tisc_tb;
     for (int entry = model.queue_index; entry < load_queue.size(); entry++)
       if (load_queue[entry].must && load_queue[entry].content != model.cfg) return 1'b1;
     return 1'b0;
+  endfunction
+
+  // The slave acts on a write only once the transfer ahead of it has ended, and a transfer ends
+  // after the clk side has loaded it, so every model must by then hold what was queued before the
+  // write. A clk reset leaves transfers answered without a load, so nothing is judged until the
+  // window closes after it.
+  bit clk_reset_open = 1'b0;
+
+  function automatic void require_loaded(int write_index);
+    tisc_model kept[$];
+    bit pending;
+    foreach (models[index]) begin
+      pending = models[index].in_reset;
+      for (int entry = models[index].queue_index; entry < write_index; entry++)
+        if (load_queue[entry].must && !load_queue[entry].barred && load_queue[entry].content != models[index].cfg)
+          pending = 1'b1;
+      if (!pending) kept.push_back(models[index]);
+    end
+    if (kept.size() == 0) fail("a write was served before the transfer ahead of it had been loaded");
+    else models = kept;
   endfunction
 
   function automatic void close_window();
@@ -226,27 +245,40 @@ module tisc_tb;
     load_queue.delete();
     resend_index = 0;
     resend_watch = 1'b0;
+    clk_reset_open = 1'b0;
     foreach (models[index]) models[index].queue_index = 0;
   endfunction
 
   // A model moves over the edge and, with loads queued, also branches into one copy per load. A
-  // load of the configuration already held changes nothing and makes no branch.
-  function automatic void step(tisc_model model, ref tisc_model next[$]);
+  // load of the configuration already held changes nothing and makes no branch, unless it ends an
+  // APB reset hold with RUN set. Nothing is loaded while the clk side sees apb_rst_n.
+  function automatic bit same_load(tisc_model model, int entry);
+    return load_queue[entry].content == model.cfg && !(model.hold && model.cfg.run);
+  endfunction
+
+  function automatic void step(tisc_model model, bit reset_seen, ref tisc_model next[$]);
     tisc_model branch;
-    while (model.queue_index < load_queue.size() && load_queue[model.queue_index].content == model.cfg)
+    while (model.queue_index < load_queue.size() && same_load(model, model.queue_index))
       model.queue_index++;
-    for (int entry = model.queue_index; entry < load_queue.size(); entry++) begin
-      if (load_queue[entry].held && !apb_rst_n) break;
-      if (load_queue[entry].barred || load_queue[entry].content == model.cfg) continue;
+    for (int entry = model.queue_index; entry < load_queue.size() && !reset_seen; entry++) begin
+      if (load_queue[entry].barred || same_load(model, entry)) continue;
       branch = model.copy();
       branch.queue_index = entry + 1;
-      branch.edge_normal(1'b1, load_queue[entry].content);
+      branch.edge_normal(1'b1, load_queue[entry].content, 1'b0);
       if (entry == resend_index) branch.resend_time = $realtime;
       next.push_back(branch);
       if (load_queue[entry].must) break;
     end
-    model.edge_normal(1'b0, model.cfg);
+    model.edge_normal(1'b0, model.cfg, reset_seen);
     next.push_back(model);
+  endfunction
+
+  // The clk side's synchronizer of apb_rst_n asserts at once and releases at the second clk edge
+  // after apb_rst_n rises. A pulse between two clk edges asserts it as well.
+  int clk_edges_after_apb_rise = 2;
+
+  function automatic bit apb_reset_seen();
+    return !apb_rst_n || clk_edges_after_apb_rise < 2;
   endfunction
 
   // A model in reset also branches into a copy that leaves reset at this edge. The two stages of the
@@ -255,9 +287,14 @@ module tisc_tb;
   always @(posedge clk) begin
     tisc_model next[$];
     tisc_model model;
+    bit reset_seen;
     next.delete();
+    reset_seen = apb_reset_seen();
+    if (!apb_rst_n) clk_edges_after_apb_rise = 0;
+    else clk_edges_after_apb_rise++;
     cycle++;
     edges_since_fall++;
+    edges_since_apb_fall++;
     if (!rst_n) edges_after_rise = 0;
     else edges_after_rise++;
     foreach (models[index]) begin
@@ -270,11 +307,11 @@ module tisc_tb;
         model.edge_reset();
         next.push_back(model);
       end else if (model.in_reset && edges_after_rise < RELEASE_EDGES) begin
-        step(model.copy(), next);
+        step(model.copy(), reset_seen, next);
         model.edge_reset();
         next.push_back(model);
       end else begin
-        step(model, next);
+        step(model, reset_seen, next);
       end
     end
     models = next;
@@ -327,8 +364,10 @@ module tisc_tb;
     sel_seen[ring64(cycle)] = sel_phase;
     drive_converter();
 
-    // The region reset registers give the outputs two edges to reach their reset values.
-    check_data = rst_n || edges_since_fall >= 3 || $realtime - fall_time >= 2.0 * clk_period;
+    // The region reset registers give the outputs two edges to reach their reset values, and R12
+    // the same two edges to clear after apb_rst_n.
+    check_data = (rst_n || edges_since_fall >= 3 || $realtime - fall_time >= 2.0 * clk_period)
+        && (edges_since_apb_fall >= 3 || $realtime - apb_fall_time >= 2.0 * clk_period);
     check_sel = rst_n || edges_since_fall >= 3;
     if (!rst_n && m_axis_tvalid !== 1'b0) fail("m_axis_tvalid not low while rst_n is low");
     if (check_data && m_axis_tvalid !== 1'b1 && m_axis_tdata !== '0)
@@ -336,7 +375,7 @@ module tisc_tb;
     if (check_sel && !legal_word(sel_phase)) fail($sformatf("sel_phase %013h is not a legal selection", sel_phase));
 
     foreach (models[index]) begin
-      models[index].evaluate();
+      models[index].evaluate(apb_reset_seen());
       match = 1'b1;
       if (rst_n && m_axis_tvalid !== models[index].expect_valid) match = 1'b0;
       if (check_data && m_axis_tdata !== models[index].expect_data) match = 1'b0;
@@ -384,8 +423,12 @@ module tisc_tb;
     end
 
   always @(negedge apb_rst_n) begin
+    edges_since_apb_fall = 0;
+    clk_edges_after_apb_rise = 0;
+    apb_fall_time = $realtime;
     #0.001;
     if (apb_pready !== 1'b0) fail("apb_pready did not fall at once with apb_rst_n");
+    if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid did not fall at once with apb_rst_n");
   end
 
   always @(posedge apb_clk)
@@ -523,17 +566,21 @@ module tisc_tb;
     if (write_in_flight && apb_psel && apb_penable && apb_rst_n) write_acted = 1'b1;
 
   function automatic void clk_reset_event();
+    clk_reset_open = 1'b1;
     queue_resend(image_config());
     clk_access_may_fail = 1'b1;
     transfer_idle = 1'b0;
   endfunction
 
-  // A write still waiting is served after the reset, onto the defaults. The APB side starts no
-  // transfer while it is in reset, so nothing queued here can be loaded before apb_rst_n rises.
+  // A write still waiting is served after the reset, onto the defaults. The clk side loads nothing
+  // from here until its synchronizer releases, and a transfer abandoned here is never loaded.
+  // Nothing may leave valid until software sets RUN again.
   function automatic void apb_reset_event();
     apb_resets++;
     apb_reset_time = $realtime;
     resend_watch = 1'b1;
+    stream_off = 1'b1;
+    foreach (load_queue[index]) load_queue[index].barred = 1'b1;
     image_defaults();
     queue_resend(image_config());
     clk_access_may_fail = 1'b1;
@@ -544,7 +591,6 @@ module tisc_tb;
       write_entry = load_queue.size() - 1;
       write_acted = 1'b0;
     end
-    for (int index = resend_index; index < load_queue.size(); index++) load_queue[index].held = 1'b1;
   endfunction
 
   // HANDSHAKE TIMING
@@ -673,6 +719,7 @@ module tisc_tb;
       write_in_flight = 1'b1;
     end
     apb_transfer(1'b1, request_address, request_data, request_strobe);
+    if (legal && reply_error === 1'b0 && !reply_after_reset && !clk_reset_open) require_loaded(write_entry);
     if (reply_error !== !legal)
       fail($sformatf("write of %08h to %03h with strobes %h: apb_pslverr %0d, expected %0d",
           request_data, request_address, request_strobe, reply_error, !legal));
@@ -881,6 +928,25 @@ module tisc_tb;
     endtask
 
     // RESETS
+    // Reset edges are judged against clock edges, so apb_rst_n never moves in the same time step
+    // as either clock.
+    function real edge_distance(real start, real half);
+      real phase;
+      phase = $realtime - start - half * $floor(($realtime - start) / half);
+      return phase < half - phase ? phase : phase - half;
+    endfunction
+
+    task clear_of_clocks();
+      real clk_distance;
+      real apb_distance;
+      repeat (4) begin
+        clk_distance = edge_distance(0.0, clk_period / 2.0);
+        apb_distance = edge_distance(apb_period * 0.318309886, apb_period * APB_STRETCH / 2.0);
+        if (clk_distance > -0.004 && clk_distance < 0.004) #(0.004 - clk_distance);
+        else if (apb_distance > -0.004 && apb_distance < 0.004) #(0.004 - apb_distance);
+      end
+    endtask
+
     task pulse_clk_reset();
       rst_n = 1'b0;
       clk_reset_event();
@@ -890,9 +956,11 @@ module tisc_tb;
     endtask
 
     task pulse_apb_reset(int length = 2);
+      clear_of_clocks();
       apb_rst_n = 1'b0;
       apb_reset_event();
       #(real'(length) * apb_period * APB_STRETCH);
+      clear_of_clocks();
       apb_rst_n = 1'b1;
       apb_release_time = $realtime;
       quiet_time = $realtime + 12.0 * apb_period;
@@ -910,10 +978,12 @@ module tisc_tb;
         clk_fall = $realtime;
         clk_reset_event();
         #(apb_period * 0.08 * real'($urandom_range(1000)) / 1000.0);
+        clear_of_clocks();
         apb_rst_n = 1'b0;
         apb_rise = $realtime + 2.0 * apb_period * APB_STRETCH;
         apb_reset_event();
       end else begin
+        clear_of_clocks();
         apb_rst_n = 1'b0;
         apb_rise = $realtime + 2.0 * apb_period * APB_STRETCH;
         apb_reset_event();
@@ -925,6 +995,7 @@ module tisc_tb;
       clk_rise = apb_rise;
       if (clk_fall + 2.0 * clk_period > clk_rise) clk_rise = clk_fall + 2.0 * clk_period;
       #(apb_rise - $realtime);
+      clear_of_clocks();
       apb_rst_n = 1'b1;
       apb_release_time = $realtime;
       if (clk_rise > $realtime) #(clk_rise - $realtime);
@@ -937,12 +1008,14 @@ module tisc_tb;
       tisc_model first;
       image_defaults();
       first = new();
+      first.cycle = cycle;
       models.delete();
       models.push_back(first);
       load_queue.delete();
       queue_resend(image_config());
       clk_cycles(6);
       apb_point();
+      clear_of_clocks();
       apb_rst_n = 1'b1;
       apb_release_time = $realtime;
       clk_cycles(2);
@@ -950,6 +1023,36 @@ module tisc_tb;
       rst_n = 1'b1;
       quiet_time = $realtime + 12.0 * apb_period;
       settle();
+    endtask
+
+    // Both resets and the bench's own state back to power-up, so that runs can follow each other
+    // in one simulation.
+    task restart();
+      clk_point();
+      rst_n = 1'b0;
+      apb_rst_n = 1'b0;
+      clk_reset_event();
+      apb_reset_event();
+      apb_cycles(4);
+      stimulus = STIMULUS_TONE;
+      ramp_slope = 2;
+      level = 100.0;
+      noisy = 1'b0;
+      converter_latency = 3;
+      plant_none();
+      marker_cycle = -1;
+      busy_percent = 0;
+      busy_held = '0;
+      stimulus_margin = 0;
+      stimulus_words = 0;
+      ramp_check = 1'b0;
+      ramp_outputs = 0;
+      tie_cases = 0;
+      count_from = -1;
+      valid_words = 0;
+      latency_seen = -1;
+      stream_off = 1'b0;
+      write_in_flight = 1'b0;
     endtask
 
     task configure(int latency, logic [30:0] lfsr_seed, int offset_shift, int skew_shift);
@@ -1586,6 +1689,120 @@ module tisc_tb;
       read_every_accumulator();
     endtask
 
+    // APB RESET ACROSS A TRANSFER OR A READ
+    // Every field is kept away from its default. RUN is set with both enables clear and every lane
+    // overridden, so neither a whole copy of this configuration nor the defaults allow an update. A
+    // copy mixed from the two could, and would show in the accumulators.
+    function logic [30:0] fresh_seed();
+      logic [30:0] value;
+      do value = 31'($urandom);
+      while (value == 31'h2F6A5C31 || value == 31'h0 || value == image[2][30:0]);
+      return value;
+    endfunction
+
+    function int nonzero(int span);
+      int value;
+      do value = int'($urandom_range(2 * span)) - span;
+      while (value == 0);
+      return value;
+    endfunction
+
+    // With RUN clear the writes follow each other without settling, because hypotheses that differ
+    // only in when an invisible load was made merge at once.
+    task write_distinct(logic [11:0] address, logic [31:0] data);
+      if (image[0][0]) write_config(address, data);
+      else write_register(address, data);
+    endtask
+
+    task program_distinct();
+      write_distinct(SEED, {1'b0, fresh_seed()});
+      write_distinct(LATENCY, 32'(converter_latency));
+      write_distinct(OFFSET_SHIFT, 32'h5);
+      write_distinct(SKEW_SHIFT, 32'h6);
+      write_distinct(MIN_SLOPE, 32'h100 + 32'($urandom_range(3000)));
+      for (int lane = 0; lane < LANES; lane++)
+        write_distinct(OVERRIDE + 12'(4 * lane), {2'b11, 6'b0, 12'(nonzero(40)), 4'b0, 8'(nonzero(40))});
+      stream_off = 1'b0;
+      write_config(CTRL, 32'h1);
+      expect_stream(1'b1, 200);
+    endtask
+
+    // Waits for the first access edge of the transfer on the bus, at which the slave raises its
+    // request, then for the clk cycle given. Cycle -1 lies between that edge and the next clk edge.
+    task reset_after_access(int offset);
+      wait (apb_psel === 1'b1 && apb_penable === 1'b1);
+      @(posedge apb_clk);
+      if (offset < 0) #(0.01);
+      else begin
+        clk_cycles(offset);
+        clk_point();
+      end
+      pulse_apb_reset();
+    endtask
+
+    // The resend, read-back of the defaults, then the configuration again and the stream back.
+    task recover_distinct(int lane);
+      logic [31:0] data;
+      first_access(1'b1);
+      settle();
+      if (m_axis_tvalid !== 1'b0) fail("the stream runs after the resend of the defaults");
+      read_register(SEED, data);
+      read_register(LATENCY, data);
+      read_register(OVERRIDE + 12'(4 * lane), data);
+      program_distinct();
+    endtask
+
+    task reset_apb_transfer();
+      logic [31:0] held[2][LANES];
+      logic [31:0] data;
+      bit error;
+      real ratio;
+      int transfer_window;
+      int read_window;
+      int cases;
+      traffic_setup();
+      program_distinct();
+      for (int lane = 0; lane < LANES; lane++) begin
+        read_accumulator(1'b0, lane, held[0][lane], error);
+        read_accumulator(1'b1, lane, held[1][lane], error);
+      end
+
+      // The transfer window runs until the APB side has seen the acknowledge and dropped the
+      // request, the read window over all four phases of the read handshake. Each crossing takes two
+      // or three edges of the receiving clock.
+      ratio = apb_period * APB_STRETCH / clk_period;
+      transfer_window = 4 + int'($ceil(2.5 * ratio));
+      read_window = 6 + int'($ceil(5.0 * ratio));
+      $display("apb_rst_n in clk cycles -1 to %0d of a transfer and -1 to %0d of a read", transfer_window,
+          read_window);
+      cases = 0;
+      for (int offset = -1; offset <= transfer_window; offset++) begin
+        fork
+          write_register(SEED, {1'b0, fresh_seed()});
+          reset_after_access(offset);
+        join
+        recover_distinct(cases % LANES);
+        cases++;
+      end
+      for (int offset = -1; offset <= read_window; offset++) begin
+        fork
+          read_accumulator(int'($urandom_range(1)) == 1, int'($urandom_range(12)), data, error);
+          reset_after_access(offset);
+        join
+        recover_distinct(cases % LANES);
+        cases++;
+      end
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        read_accumulator(1'b0, lane, data, error);
+        if (error || data !== held[0][lane])
+          fail($sformatf("ACC_OFFSET%0d moved from %08h to %08h with no update allowed", lane, held[0][lane], data));
+        read_accumulator(1'b1, lane, data, error);
+        if (error || data !== held[1][lane])
+          fail($sformatf("ACC_SKEW%0d moved from %08h to %08h with no update allowed", lane, held[1][lane], data));
+      end
+    endtask
+
     // BUSY LANES AND SEEDS
     task busy_seed();
       power_up();
@@ -1954,6 +2171,8 @@ module tisc_tb;
 
   // MAIN
   tisc_runs runs;
+  string names[$];
+  string part;
 
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -1979,23 +2198,38 @@ module tisc_tb;
       run_apb_clock();
     join_none
 
-    // Watchdogs are about one and a half times the longest run seen, in clk cycles.
+    // Watchdogs are about one and a half times the longest run seen, in clk cycles. Names joined
+    // by commas run one after another in this simulation.
     runs = new();
-    case (test)
-      "workload": begin watchdog_cycles = 50000; runs.workload(); end
-      "rounding": begin watchdog_cycles = 10000; runs.rounding(); end
-      "ramp_sign": begin watchdog_cycles = 15000; runs.ramp_sign(); end
-      "override": begin watchdog_cycles = 48000; runs.override_release(); end
-      "reset_clk": begin watchdog_cycles = 45000; runs.reset_clk(); end
-      "reset_apb": begin watchdog_cycles = 60000; runs.reset_apb(1'b0); end
-      "reset_both": begin watchdog_cycles = 35000; runs.reset_apb(1'b1); end
-      "busy_seed": begin watchdog_cycles = 10000; runs.busy_seed(); end
-      "latency": begin watchdog_cycles = 12000; runs.latency(); end
-      "apb": begin watchdog_cycles = 25000; runs.apb_rules(); end
-      "flat_noise": begin watchdog_cycles = 60000; runs.flat_noise(); end
-      "offset_range": begin watchdog_cycles = 17000; runs.offset_range(); end
-      default: fail({"unknown test ", test});
-    endcase
+    names.delete();
+    part = "";
+    foreach (test[index])
+      if (test[index] == ",") begin
+        names.push_back(part);
+        part = "";
+      end else begin
+        part = {part, test[index]};
+      end
+    names.push_back(part);
+    foreach (names[index]) begin
+      if (index > 0) runs.restart();
+      case (names[index])
+        "workload": begin watchdog_cycles = cycle + 50000; runs.workload(); end
+        "rounding": begin watchdog_cycles = cycle + 10000; runs.rounding(); end
+        "ramp_sign": begin watchdog_cycles = cycle + 15000; runs.ramp_sign(); end
+        "override": begin watchdog_cycles = cycle + 48000; runs.override_release(); end
+        "reset_clk": begin watchdog_cycles = cycle + 45000; runs.reset_clk(); end
+        "reset_apb": begin watchdog_cycles = cycle + 60000; runs.reset_apb(1'b0); end
+        "reset_both": begin watchdog_cycles = cycle + 35000; runs.reset_apb(1'b1); end
+        "reset_apb_transfer": begin watchdog_cycles = cycle + 90000; runs.reset_apb_transfer(); end
+        "busy_seed": begin watchdog_cycles = cycle + 10000; runs.busy_seed(); end
+        "latency": begin watchdog_cycles = cycle + 12000; runs.latency(); end
+        "apb": begin watchdog_cycles = cycle + 25000; runs.apb_rules(); end
+        "flat_noise": begin watchdog_cycles = cycle + 60000; runs.flat_noise(); end
+        "offset_range": begin watchdog_cycles = cycle + 17000; runs.offset_range(); end
+        default: fail({"unknown test ", names[index]});
+      endcase
+    end
 
     runs.clk_cycles(20);
     $display("compared %0d valid words in %0d cycles, %0d APB transfers, at most %0d hypotheses open",
