@@ -33,6 +33,15 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# PORT HOLD MARGIN
+# Port budgets count from the mean clock arrival at the port registers, and routing moves
+# single registers away from that mean. One scan input lost 13 ps of hold that way, so
+# the flow repairs every input against a minimum delay 20 ps early. Sign-off times them at 0.
+set input_min 0
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set input_min -20
+}
+
 # CLOCK ARRIVALS
 source /opt/signoff/sdc.tcl
 set clk_arrival [at_mean_arrival clk]
@@ -41,7 +50,7 @@ set apb_arrival [at_mean_arrival apb_clk]
 # LANE INPUTS
 set lane_inputs [get_ports {lane_data[*] lane_busy[*]}]
 set_input_delay {*}$clk_arrival -max 355 $lane_inputs
-set_input_delay {*}$clk_arrival -min 0 $lane_inputs
+set_input_delay {*}$clk_arrival -min $input_min $lane_inputs
 
 # SELECT BUS
 set_output_delay {*}$clk_arrival -max 400 [get_ports {sel_phase[*]}]
@@ -56,7 +65,7 @@ set_output_delay {*}$clk_arrival -min 0 $stream_outputs
 set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_input_delay {*}$apb_arrival -max 2500 $apb_inputs
-set_input_delay {*}$apb_arrival -min 0 $apb_inputs
+set_input_delay {*}$apb_arrival -min $input_min $apb_inputs
 set_output_delay {*}$apb_arrival -max 2500 $apb_outputs
 set_output_delay {*}$apb_arrival -min 0 $apb_outputs
 
@@ -68,14 +77,14 @@ set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[
 set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
     scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
 set_input_delay {*}$clk_arrival -max 356 $clk_scan_in
-set_input_delay {*}$clk_arrival -min 0 $clk_scan_in
+set_input_delay {*}$clk_arrival -min $input_min $clk_scan_in
 set_output_delay {*}$clk_arrival -max 356 $clk_scan_out
 set_output_delay {*}$clk_arrival -min 0 $clk_scan_out
 
 set apb_scan_in [get_ports {scan_in[14] scan_in[15]}]
 set apb_scan_out [get_ports {scan_out[14] scan_out[15]}]
 set_input_delay {*}$apb_arrival -max 2000 $apb_scan_in
-set_input_delay {*}$apb_arrival -min 0 $apb_scan_in
+set_input_delay {*}$apb_arrival -min $input_min $apb_scan_in
 set_output_delay {*}$apb_arrival -max 2000 $apb_scan_out
 set_output_delay {*}$apb_arrival -min 0 $apb_scan_out
 
@@ -83,7 +92,7 @@ set_output_delay {*}$apb_arrival -min 0 $apb_scan_out
 # paths into apb_clk flops are bounded as crossings.
 set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$clk_arrival -max 356 $test_inputs
-set_input_delay {*}$clk_arrival -min 0 $test_inputs
+set_input_delay {*}$clk_arrival -min $input_min $test_inputs
 
 # RESETS
 # rst_n is asserted asynchronously and released through its synchronizer, and it

@@ -107,9 +107,9 @@ set gate_delay {}
 
 # TIMING REPAIR
 set setup_margin 5                      ;# ps
-# Routing moved the clock arrivals by a few ps after repair, and a 10 ps margin left one
-# scan input 3.3 ps short of hold at signoff.
-set hold_margin 20                      ;# ps
+# Routing moves the clock arrivals by a few ps after repair. Input ports get 20 ps more
+# in the SDC, because their budgets count from the mean arrival.
+set hold_margin 10                      ;# ps
 
 # ROUTING
 # ASAP7 has no antenna rules.
