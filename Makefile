@@ -237,6 +237,9 @@ power-sources: $(foreach kit,$(KITS),sources-$(kit))
 signoff:
 	$(MAKE) -j2 -k --no-print-directory signoff-asap7 signoff-sg13g2
 
+# HAND-OFF
+include handoff.mk
+
 # CI
 # Sign-off's function checks on the sources, its early checks on each placed database,
 # and the floorplan check, which must also refuse a copy with a pin on the wrong side.
@@ -277,6 +280,9 @@ help:
 	@echo "make signoff      both kits to GDS, then signoff run and the project checks on each level;"
 	@echo "                  RECORD=1 also writes runs/signoff.csv"
 	@echo "make checks-KIT   the project checks on one kit's final layout; checks-bad runs their bad cases"
+	@echo "make handoff      after make signoff: LEF abstract, Liberty per corner, SDC, netlists, SPEF and"
+	@echo "                  GDS of each kit, the hand-off test, and the text views copied to handoff/KIT;"
+	@echo "                  handoff-bad runs the test's bad cases"
 	@echo "make ci           the test command: model tests, sign-off function checks, ci-place, early checks,"
 	@echo "                  floorplan check"
 	@echo "SCAN=0            leaves scan replacement and stitching out, and the reports say so"
