@@ -33,10 +33,13 @@ The two synchronizer stages hold the reset for the first two edges after
 earliest edge at which the ``clk`` side may leave reset is the fourth.
 No model loads anything while the ``clk`` side sees ``apb_rst_n``, that is
 from its fall until the second ``clk`` edge after it rises, and a transfer
-abandoned by ``apb_rst_n`` is never loaded afterwards. A transfer must be
-loaded before STATUS shows it done, and before the slave acts on the next
-write, so a model that has not loaded it by then is dropped as well. Models
-that agree on everything the future depends on are merged.
+abandoned by ``apb_rst_n`` is never loaded afterwards. The APB side leaves
+reset at its third ``apb_clk`` edge after the rise at the earliest, and its
+request needs two ``clk`` edges to cross, so no model loads anything before
+the second ``clk`` edge at or after that ``apb_clk`` edge either. A transfer
+must be loaded before STATUS shows it done, and before the slave acts on the
+next write, so a model that has not loaded it by then is dropped as well.
+Models that agree on everything the future depends on are merged.
 
 From the fall of ``apb_rst_n`` until the ``clk`` side loads the resend, the
 models hold every sample cycle invalid and apply no update. The words still
@@ -70,13 +73,13 @@ Rules checked in every run
 
 - ``sel_phase``, ``m_axis_tvalid`` and ``m_axis_tdata`` equal the model in
   every cycle, and ``sel_phase`` is a legal selection word.
-- ``m_axis_tvalid`` falls within 1 ps of ``rst_n`` falling and is low in every
+- ``m_axis_tvalid`` falls within 2 ps of ``rst_n`` falling and is low in every
   cycle in which ``rst_n`` is low (finding L4).
-- ``m_axis_tvalid`` falls within 1 ps of ``apb_rst_n`` falling and stays low
+- ``m_axis_tvalid`` falls within 2 ps of ``apb_rst_n`` falling and stays low
   until software has set RUN again.
 - ``m_axis_tdata`` is zero while ``m_axis_tvalid`` is low, except in the two
   cycles after ``rst_n`` or ``apb_rst_n`` is asserted.
-- ``apb_pready`` falls within 1 ps of ``apb_rst_n`` falling and stays low
+- ``apb_pready`` falls within 2 ps of ``apb_rst_n`` falling and stays low
   while ``apb_rst_n`` is low and for two ``apb_clk`` edges after it rises
   (finding S4).
 - Every APB transfer has at least one wait state, and accesses to the
@@ -154,14 +157,15 @@ or sections of the two specifications.
      - L1, L3, L4
    * - ``+test=reset_apb``
      - As above with ``apb_rst_n`` pulses of two ``apb_clk`` cycles.
-       Back-to-back accumulator reads from the release on. A read and a write
-       whose setup phase precedes ``apb_rst_n`` by zero to three edges. One
-       pulse in each ``apb_clk`` cycle of a configuration transfer and of an
-       accumulator read. A ``rst_n`` pulse, then ``apb_rst_n`` held for six
-       cycles from after the second to the sixth ``apb_clk`` edge that
-       follows, with a SKEW_SHIFT write held on the bus. The first edge that
-       sees ``apb_rst_n`` comes within a quarter period after a ``clk``
-       edge.
+       Back-to-back accumulator reads from the release on, each time after
+       a new SEED, so that the load of the resend shows on ``sel_phase``. A
+       read and a write whose setup phase precedes ``apb_rst_n`` by zero to
+       three edges. One pulse in each ``apb_clk`` cycle of a configuration
+       transfer and of an accumulator read. A ``rst_n`` pulse, then
+       ``apb_rst_n`` held for six cycles from after the second to the sixth
+       ``apb_clk`` edge that follows, with a SKEW_SHIFT write held on the
+       bus. The first edge that sees ``apb_rst_n`` comes within a quarter
+       period after a ``clk`` edge.
      - The first accumulator read ends with ``apb_pslverr`` and STATUS shows
        BUSY. No accumulator read returns OKAY before the resend can have
        ended. A waiting access is served after the reset, a write with OKAY.
@@ -303,8 +307,8 @@ each entry of the plusargs list::
    signoff run signoff/tisc_asap7.toml --only design,bench
    signoff run signoff/tisc_sg13g2.toml --only design,bench
 
-The build takes about 15 s on four threads, and the twelve runs take 2.9 s
-together on ASAP7 and 2.3 s on IHP. ``+test=reset_apb_transfer`` is the
+The build takes about 15 s on four threads, and the twelve runs take about
+3 s together on each kit. ``+test=reset_apb_transfer`` is the
 longest, at 59,000 ``clk`` cycles on ASAP7 and 29,000 on IHP, because every
 pulse is followed by 19 register writes. ``+seed=N`` draws other random
 choices. ``+debug`` shows every error, and with ``+debug_from=C
@@ -400,12 +404,12 @@ What is not covered
   that write into SKEW_SHIFT, therefore survives on both kits. We found no
   legal stimulus that shows it, and the only ones that would (a shorter
   ``apb_rst_n`` or ``test_mode`` high) are outside the interface.
-- After ``apb_rst_n`` the models may load the resend from the second
-  ``clk`` edge after the release, although the APB side cannot raise its
-  request before its third ``apb_clk`` edge. The bound on the end of the
-  resend is therefore up to three ``apb_clk`` cycles early, and a slave
-  that serves accumulator reads while the resend is still in flight passes
-  (mutant 104 survives on both kits).
+- The end of a resend is bounded by two edges of the receiving clock for
+  each step of the handshake, the fewest that the specification allows. A
+  slave that serves reads up to about one edge per step before its resend
+  has ended therefore passes. The bound is applied after ``apb_rst_n``
+  only. Mutant 104, which serves accumulator reads while the resend is in
+  flight, is caught by ``reset_apb`` on both kits.
 - Only the ``clk`` side's pulses of ``reset_clk`` and the ``apb_clk``
   pulses of ``reset_apb`` start from a random point in the traffic. The
   start state is otherwise always that of a run from power-up.

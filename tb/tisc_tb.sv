@@ -249,6 +249,35 @@ module tisc_tb;
     foreach (models[index]) models[index].queue_index = 0;
   endfunction
 
+  // EARLIEST LOAD AFTER APB RESET
+  // The APB side's synchronizer and region registers hold it in reset until its third apb_clk edge
+  // after apb_rst_n rises, so its request rises at that edge at the earliest. The request then needs
+  // two clk edges to cross, and no model loads anything before the second clk edge at or after it.
+  real request_earliest = 0.0;
+  int clk_edges_after_request = 2;
+
+  function automatic bit request_crossed();
+    return clk_edges_after_request >= 2;
+  endfunction
+
+  always @(negedge apb_rst_n) begin
+    request_earliest = 1.0e30;
+    clk_edges_after_request = 0;
+  end
+
+  // Rising apb_clk edges lie at start + (2m + 1) * half.
+  always @(posedge apb_rst_n) begin
+    real start;
+    real half;
+    longint rising;
+    start = apb_period * 0.318309886;
+    half = apb_period * APB_STRETCH / 2.0;
+    rising = longint'($floor(($realtime - start) / (2.0 * half) - 0.5)) + 1;
+    if (rising < 0) rising = 0;
+    while (start + real'(2 * rising + 1) * half <= $realtime) rising++;
+    request_earliest = start + real'(2 * (rising + 2) + 1) * half;
+  end
+
   // A model moves over the edge and, with loads queued, also branches into one copy per load. A
   // load of the configuration already held changes nothing and makes no branch, unless it ends an
   // APB reset hold with RUN set. Nothing is loaded while the clk side sees apb_rst_n.
@@ -260,7 +289,7 @@ module tisc_tb;
     tisc_model branch;
     while (model.queue_index < load_queue.size() && same_load(model, model.queue_index))
       model.queue_index++;
-    for (int entry = model.queue_index; entry < load_queue.size() && !reset_seen; entry++) begin
+    for (int entry = model.queue_index; entry < load_queue.size() && !reset_seen && request_crossed(); entry++) begin
       if (load_queue[entry].barred || same_load(model, entry)) continue;
       branch = model.copy();
       branch.queue_index = entry + 1;
@@ -297,6 +326,7 @@ module tisc_tb;
     edges_since_apb_fall++;
     if (!rst_n) edges_after_rise = 0;
     else edges_after_rise++;
+    if (apb_rst_n && $realtime >= request_earliest - 0.002) clk_edges_after_request++;
     foreach (models[index]) begin
       model = models[index];
       if (!rst_n) begin
@@ -407,11 +437,15 @@ module tisc_tb;
   end
 
   // RESET RULES
+  // Outputs that fall at once with a reset are judged in the second time step after it. Verilator
+  // sees the edge of a reset that reaches a synchronizer through a gate, as in the mutated netlist,
+  // only at the next time step, and a check in that step races with the fall.
   int apb_edges_after_rise = 0;
 
   always @(negedge rst_n) begin
     edges_since_fall = 0;
     fall_time = $realtime;
+    #0.001;
     #0.001;
     if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid did not fall at once with rst_n");
   end
@@ -426,6 +460,7 @@ module tisc_tb;
     edges_since_apb_fall = 0;
     clk_edges_after_apb_rise = 0;
     apb_fall_time = $realtime;
+    #0.001;
     #0.001;
     if (apb_pready !== 1'b0) fail("apb_pready did not fall at once with apb_rst_n");
     if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid did not fall at once with apb_rst_n");
@@ -1595,9 +1630,11 @@ module tisc_tb;
         read_every_accumulator();
       end
 
-      // reads from the release on
+      // Reads from the release on. A fresh seed makes the resend's load show on sel_phase, so that
+      // the end of the resend is bounded from the design's own load edge.
       repeat (3) begin
         clk_cycles(100 + int'($urandom_range(400)));
+        write_config(SEED, {1'b0, fresh_seed()});
         apb_point();
         apb_reset_once(both);
         poll_accumulators();
