@@ -119,7 +119,10 @@ $(call stage,$(1),route,$(BUILD)/$(1)/4_2_timing.odb $(COMMON) $(CORNERS) flow/$
 $(call stage,$(1),detail_route,$(BUILD)/$(1)/5_1_route.odb $(COMMON) $(CORNERS) flow/$(1)/settings.tcl flow/scripts/detail_route.tcl,\
   $(BUILD)/$(1)/5_2_detail_route.odb,$(call OPENROAD,$(1),detail_route))
 
-$(call stage,$(1),finish,$(BUILD)/$(1)/5_2_detail_route.odb $(COMMON) $(CORNERS) flow/$(1)/settings.tcl flow/scripts/finish.tcl,\
+$(call stage,$(1),eco,$(BUILD)/$(1)/5_2_detail_route.odb $(COMMON) $(CORNERS) flow/$(1)/settings.tcl flow/scripts/eco.tcl,\
+  $(BUILD)/$(1)/5_3_eco.odb,$(call OPENROAD,$(1),eco))
+
+$(call stage,$(1),finish,$(BUILD)/$(1)/5_3_eco.odb $(COMMON) $(CORNERS) flow/$(1)/settings.tcl flow/scripts/finish.tcl,\
   $(BUILD)/$(1)/6_final.odb,$(call OPENROAD,$(1),finish))
 
 $(call stage,$(1),gds,$(BUILD)/$(1)/6_final.odb flow/scripts/gds.py,$(BUILD)/$(1)/6_final.gds,\
@@ -274,7 +277,7 @@ ci-floorplan: ci-place
 .PHONY: help
 help:
 	@echo "make KIT-STAGE    KIT is asap7 or sg13g2, STAGE one of synth floorplan scan power global"
-	@echo "                  repair stitch detail report groute cts timing route detail_route finish gds"
+	@echo "                  repair stitch detail report groute cts timing route detail_route eco finish gds"
 	@echo "make place        both kits through placement and a global-route estimate, side by side"
 	@echo "make final        both kits to GDS, side by side"
 	@echo "make signoff      both kits to GDS, then signoff run and the project checks on each level;"

@@ -1,7 +1,7 @@
 source $::env(TISC_ROOT)/flow/scripts/common.tcl
 source $::env(TISC_ROOT)/flow/scripts/corners.tcl
 
-open_database 5_2_detail_route.odb
+open_database 5_3_eco.odb
 set block [ord::get_db_block]
 
 # FILL

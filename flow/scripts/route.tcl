@@ -62,6 +62,15 @@ tee -variable route_log {
   global_route -end_incremental -allow_congestion -verbose -congestion_report_file $reports/congestion_repair.rpt
 }
 lassign [route_overflow $route_log] congestion overflow
+# The incremental router runs none of the extra rounds that clear overflow, and a few
+# overflowed edges after repair made antenna repair drop the routes (EST-0005). A full
+# route clears them.
+if {$overflow > 0} {
+  tee -variable route_log {
+    global_route -allow_congestion -verbose -congestion_report_file $reports/congestion_repair.rpt
+  }
+  lassign [route_overflow $route_log] congestion overflow
+}
 estimate_parasitics -global_routing
 lappend lines "overflow after repair $overflow" "after repair" {*}[slack_lines]
 

@@ -1,0 +1,447 @@
+source $::env(TISC_ROOT)/flow/scripts/common.tcl
+source $::env(TISC_ROOT)/flow/scripts/corners.tcl
+
+# CHILD SESSIONS
+# The extractor rewrites every wire it reads and drops the router's patches, which the router
+# then can't read back (DRT-1010), and the router holds over 20 GB on ASAP7 once it has run.
+# Extraction, routing and the final check therefore each run in a child session of this script,
+# and every session adds its lines to reports/eco.txt.
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
+
+proc child {step} {
+  set ::env(ECO_STEP) $step
+  exec openroad -no_init -threads [ord::thread_count] -exit [info script] >@ stdout 2>@ stderr
+  unset ::env(ECO_STEP)
+}
+
+proc add_lines {lines} {
+  set channel [open $::reports/eco.txt a]
+  puts $channel [join $lines "\n"]
+  close $channel
+  puts [join $lines "\n"]
+}
+
+proc wire_signatures {} {
+  set decoder [odb::dbWireDecoder]
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set text {}
+    $decoder begin $wire
+    for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+      lappend text $op
+      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        lappend text {*}[$decoder getPoint]
+      }
+    }
+    dict set signatures [$net getName] [zlib crc32 $text]
+  }
+  return $signatures
+}
+
+proc worst_slacks {} {
+  set slacks {}
+  foreach {check corner} {setup slow hold fast hold slow} {
+    set min_max [expr {$check eq "setup" ? "max" : "min"}]
+    lappend slacks [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $min_max]]
+  }
+  return $slacks
+}
+
+# EXTRACTION BEFORE THE ECO
+if {$step eq "extract"} {
+  open_database 5_2_detail_route.odb
+  extract_corners 5_3_eco_before
+  exit
+}
+
+# ROUTING
+# The global router only routes nets without wires, and the detailed router keeps the wires of
+# every other net. It reads saved wires at the default width, though. With the IHP tree rule
+# (double width) on, it takes the untouched tree for 568 spacing errors and mends them by
+# rewriting the tree, and with the rule off it writes every tree net back at the default width.
+# So the rule comes off while it runs, and the tree nets then get their saved wires back.
+if {$step eq "route"} {
+  open_database 5_3_eco_repair.odb
+  set block [ord::get_db_block]
+  clock_wires
+  set open_nets [split [string trim [exec cat $reports/eco_nets.txt]] "\n"]
+
+  set tree_nets {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set saved [odb::dbWire_create $block]
+    $saved append [$net getWire]
+    lappend tree_nets $net $rule $saved
+    $net setNonDefaultRule NULL
+  }
+  set signatures_before [wire_signatures]
+
+  foreach adjustment $layer_adjustments {
+    set_global_routing_layer_adjustment {*}$adjustment
+  }
+  global_route -allow_congestion -verbose -congestion_report_file $reports/congestion_eco.rpt
+  set route_options [list -output_drc $reports/route_drc_eco.rpt -output_maze $build/maze_eco.log -drc_report_iter_step 5 -verbose 1]
+  detailed_route {*}$route_options
+  set rounds 0
+  if {$diode_cell ne ""} {
+    while {[check_antennas] > 0 && $rounds < 3} {
+      repair_antennas $diode_cell
+      detailed_route {*}$route_options
+      incr rounds
+    }
+  }
+  set markers [regexp -all -line {violation type:} [exec cat $reports/route_drc_eco.rpt]]
+  set antenna_nets [check_antennas -report_file $reports/antennas_eco.txt]
+
+  foreach {net rule saved} $tree_nets {
+    $net setNonDefaultRule $rule
+    odb::dbWire_destroy [$net getWire]
+    $saved attach $net
+  }
+  set rewritten 0
+  dict for {name signature} [wire_signatures] {
+    if {$name ni $open_nets && [dict exists $signatures_before $name]
+        && [dict get $signatures_before $name] != $signature} {
+      incr rewritten
+    }
+  }
+  add_lines [list "[llength $open_nets] nets routed again, router violations $markers" \
+    "[expr {[llength $tree_nets] / 3}] tree nets kept their wires, $rewritten other nets rewritten by the router" \
+    "antenna repair rounds $rounds, nets still over the ratio $antenna_nets"]
+  if {![design_is_routed] || $markers > 0 || $antenna_nets > 0} {
+    error "the ECO route left $markers router violations, $antenna_nets nets over the antenna ratio or open nets"
+  }
+  write_db $build/5_3_eco.odb.tmp
+  exit
+}
+
+# CHECK AND REPORT
+# The router kept only the default spacing from the tree wires, which are wider than it saw,
+# so a check with the rule on counts the markers that touch a rerouted net. The others were
+# there before the ECO (six on the release-3 IHP database, all on the tree but one). The new
+# wires are then extracted, and only a clean result becomes 5_3_eco.odb.
+if {$step eq "check"} {
+  open_database 5_3_eco.odb.tmp
+  drt::check_drc -output_file $reports/drc_eco_check.rpt
+  set names [lmap name [split [string trim [exec cat $reports/eco_nets.txt]] "\n"] {string map {\\ ""} $name}]
+  set touching 0
+  set total 0
+  foreach line [split [exec cat $reports/drc_eco_check.rpt] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    incr total
+    foreach source [regexp -all -inline {net:\S+} [string map {\\ ""} $sources]] {
+      if {[string range $source 4 end] in $names} {
+        incr touching
+        break
+      }
+    }
+  }
+
+  set_propagated_clock [all_clocks]
+  extract_corners 5_3_eco_after
+  read_constraints_with_tree
+  add_lines [list "check with the tree rule: $total markers, $touching on rerouted nets" \
+    "routed, after the ECO" {*}[slack_lines] {*}[cell_lines]]
+  report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 3 > $reports/worst_paths_eco.txt
+  report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -digits 3 > $reports/worst_hold_eco.txt
+  tee -quiet -file $reports/electrical_eco.txt {report_check_types -max_slew -max_capacitance -violators}
+  lassign [worst_slacks] setup hold_fast hold_slow
+  if {$touching > 0} {
+    error "$touching markers of the check with the tree rule touch a rerouted net"
+  }
+  if {$setup < 0 || $hold_fast < 0 || $hold_slow < 0} {
+    error "the ECO did not close timing on the new wires"
+  }
+  file rename -force $build/5_3_eco.odb.tmp $build/5_3_eco.odb
+  exit
+}
+
+# TIMING BEFORE THE ECO
+set start [clock seconds]
+file delete -force $reports/eco.txt $build/5_3_eco.odb $build/5_3_eco.odb.tmp
+child extract
+open_database 5_2_detail_route.odb
+set block [ord::get_db_block]
+clock_wires
+set_propagated_clock [all_clocks]
+dict for {corner scale} $extraction_scale {
+  read_spef -corner $corner $build/5_3_eco_before_$corner.spef
+}
+read_constraints_with_tree
+lassign [worst_slacks] setup_before hold_fast_before hold_slow_before
+add_lines [list "routed, before the ECO" {*}[slack_lines]]
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 3 > $reports/worst_paths_eco_before.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -digits 3 > $reports/worst_hold_eco_before.txt
+
+# NOTHING TO REPAIR
+if {$setup_before >= 0 && $hold_fast_before >= 0 && $hold_slow_before >= 0} {
+  file copy -force $build/5_2_detail_route.odb $build/5_3_eco.odb.tmp
+  add_lines [list "no setup or hold violation, 5_3_eco.odb is a copy of 5_2_detail_route.odb" \
+    "run time [expr {[clock seconds] - $start}] s"]
+  file rename -force $build/5_3_eco.odb.tmp $build/5_3_eco.odb
+  exit
+}
+
+# SIZES
+# Cells of one family differ only in drive strength (and keep the Vt on ASAP7). Cells barred
+# from the flow are left out. Sizes and buffers are listed smallest first, and in setup repair
+# a larger size must gain at least a picosecond over a smaller one.
+proc cell_family {name} {
+  if {[regexp {^(.*)x[0-9p]+f?(_ASAP7_75t_\w+)$} $name -> base vt]} {
+    return $base$vt
+  }
+  if {[regexp {^(sg13g2_.*_)\d+$} $name -> base]} {
+    return $base
+  }
+  return ""
+}
+
+proc barred {name} {
+  foreach pattern $::env(DONT_USE) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set families {}
+set buffers {}
+foreach cell [get_lib_cells *] {
+  set name [get_name $cell]
+  set family [cell_family $name]
+  if {[barred $name]} {
+    continue
+  }
+  if {$family ne ""} {
+    dict set families $family $name [get_property $cell area]
+  }
+  if {[$cell is_buffer]} {
+    dict set buffers $name [get_property $cell area]
+  }
+}
+dict for {family sizes} $families {
+  dict set families $family [dict keys [lsort -stride 2 -index 1 -real $sizes]]
+}
+set buffers [dict keys [lsort -stride 2 -index 1 -real $buffers]]
+
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set hold_floor [expr {min($hold_fast_before, $hold_slow_before, $hold_margin)}]
+
+# Hold must not fall below the smaller of its slack before the ECO and the margin, and setup
+# must not get worse anywhere else.
+proc acceptable {setup_floor} {
+  lassign [worst_slacks] setup hold_fast hold_slow
+  return [expr {$setup >= $setup_floor && min($hold_fast, $hold_slow) >= $::hold_floor}]
+}
+
+# SETUP REPAIR BY SIZING
+# Each cell on the worst path of a failing endpoint gets the size of its family that gives that
+# endpoint the most slack. Sequential cells keep their size, so that no clock net is rerouted.
+# The paths are copied out as pins and cells, because a resized cell invalidates the timer's
+# path objects.
+proc failing_paths {} {
+  set paths {}
+  foreach end [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 200 \
+      -endpoint_path_count 1 -slack_max $::setup_margin] {
+    set cells {}
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {![$pin is_top_level_port] && [sta::pin_direction $pin] eq "output"} {
+        lappend cells [sta::sta_to_db_inst [$pin instance]]
+      }
+    }
+    lappend paths [list [$end pin] $cells]
+  }
+  return $paths
+}
+
+set resized 0
+set resolution [sta::time_sta_ui 1e-12]
+for {set pass 1} {$pass <= 10} {incr pass} {
+  set paths [failing_paths]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set gained 0
+  foreach path $paths {
+    lassign $path endpoint cells
+    foreach inst $cells {
+      set master [$inst getMaster]
+      set family [cell_family [$master getName]]
+      if {[$master isSequential] || [$inst isDoNotTouch] || ![dict exists $families $family]} {
+        continue
+      }
+      set best [$master getName]
+      set best_slack [get_property $endpoint slack_max]
+      set setup_floor [lindex [worst_slacks] 0]
+      foreach size [dict get $families $family] {
+        if {$size eq [$master getName] || ![$inst swapMaster [[ord::get_db] findMaster $size]]} {
+          continue
+        }
+        set slack [get_property $endpoint slack_max]
+        if {$slack > $best_slack + $resolution && [acceptable $setup_floor]} {
+          set best $size
+          set best_slack $slack
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best]
+      if {$best ne [$master getName]} {
+        incr resized
+        set gained 1
+      }
+      if {$best_slack >= $setup_margin} {
+        break
+      }
+    }
+  }
+  puts [format "eco: sizing pass %d, %d endpoints under the margin, %d cells resized so far" \
+    $pass [llength $paths] $resized]
+  if {!$gained} {
+    break
+  }
+}
+
+# HOLD REPAIR BY DELAY CELLS
+# A buffer goes ahead of each endpoint that misses hold, in the smallest size that meets the
+# margin without taking setup below its own margin, or else in the size that leaves the most
+# hold slack. Up to four go in a row.
+proc buffer_driving {pin} {
+  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc remove_buffer {buffer} {
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+set hold_pins {}
+foreach corner {fast slow} {
+  foreach end [find_timing_paths -path_delay min -scenes $corner -sort_by_slack -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max 0] {
+    lappend hold_pins [$end pin]
+  }
+}
+set inserted 0
+foreach pin [lsort -unique $hold_pins] {
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  for {set count 0} {$count < 4 && [get_property $pin slack_min] < $hold_margin} {incr count} {
+    set setup_floor [expr {min([lindex [worst_slacks] 0], $setup_margin)}]
+    rsz::insert_buffer_before_load_cmd $pin [lindex [get_lib_cells [lindex $buffers 0]] 0] \
+      [sta::distance_ui_sta [ord::dbu_to_microns $x]] [sta::distance_ui_sta [ord::dbu_to_microns $y]] 1 eco_hold eco_hold
+    set buffer [buffer_driving $pin]
+    set best ""
+    set best_slack -1e30
+    foreach size $buffers {
+      if {![$buffer swapMaster [[ord::get_db] findMaster $size]]} {
+        continue
+      }
+      set slack [get_property $pin slack_min]
+      if {$slack > $best_slack && [acceptable $setup_floor]} {
+        set best $size
+        set best_slack $slack
+        if {$slack >= $hold_margin} {
+          break
+        }
+      }
+    }
+    if {$best eq ""} {
+      remove_buffer $buffer
+      break
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best]
+    incr inserted
+  }
+}
+add_lines [list "sizing: $resized cells resized" "hold: $inserted buffers on [llength [lsort -unique $hold_pins]] endpoints" \
+  "estimated on the old wires" {*}[slack_lines]]
+lassign [worst_slacks] setup hold_fast hold_slow
+if {$setup < 0 || $hold_fast < 0 || $hold_slow < 0} {
+  error "the repair left setup or hold violations on the old wires, so the design is not routed again"
+}
+
+# LEGALIZATION
+# Cells that the repair left alone are locked, so that only new and resized cells move.
+set changed {}
+set locked {}
+set channel [open $reports/eco_cells.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters_before $name]} {
+    lappend changed $inst
+    puts $channel "$name added $master"
+  } elseif {[dict get $masters_before $name] ne $master} {
+    lappend changed $inst
+    puts $channel "$name [dict get $masters_before $name] $master"
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+close $channel
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# WIRES OF CHANGED NETS
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set channel [open $reports/eco_nets.txt w]
+puts $channel [join [dict keys $nets] "\n"]
+close $channel
+
+save_database 5_3_eco_repair.odb
+child route
+child check
+add_lines [list "run time [expr {[clock seconds] - $start}] s"]

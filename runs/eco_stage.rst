@@ -1,0 +1,232 @@
+ECO stage on the routed database
+================================
+
+Run release-3 left the IHP block 51 ps short of setup at the slow corner on
+one endpoint, from ``u_backend/estimator/upd_spare[10]`` to
+``g_lane[10].u_lane/acc_skew[23]``. A miss of that size is closed more cheaply
+on the routed database than by a new placement, so we added an ECO stage
+between ``detail_route`` and ``finish``. It reads ``5_2_detail_route.odb``,
+repairs setup and hold in place and writes ``5_3_eco.odb``, which the finish
+stage reads instead. The script is ``flow/scripts/eco.tcl`` and runs in the
+kit's build folder like every other OpenROAD stage.
+
+How the stage works
+-------------------
+
+The main session times and repairs the design. Extraction, routing and the
+final check each run in a child session of the same script, because the
+extractor rewrites the wires it reads (see below) and the router still holds
+over 20 GB on ASAP7 after it has run. Every session adds its lines to
+``reports/eco.txt``.
+
+- A child session extracts the routed database with ``extract_corners`` and
+  writes the SPEF of each corner. The main session reads those files, so its
+  slack is the slack that the finish stage and sign-off report.
+- With no setup or hold violation at either corner, the stage copies the
+  database unchanged and says so.
+- Setup is repaired by sizing. Each cell on the worst path of an endpoint under
+  the setup margin is tried in every size of its family, smallest first, and
+  the size that gives that endpoint the most slack is kept. A larger size must
+  gain at least 1 ps over a smaller one. A size is refused if it makes the
+  worst setup slack worse, or takes hold below the smaller of its slack before
+  the ECO and the hold margin. Sequential cells keep their size, so that no
+  clock net is rerouted.
+- Hold is repaired by buffers. Each endpoint with negative hold slack gets the
+  smallest buffer that meets the hold margin without taking setup below its
+  margin, up to four in a row.
+- Unchanged cells are locked around ``detailed_placement``, so only new and
+  resized cells move.
+- The wires of every net on a changed cell are destroyed, and the main session
+  writes ``5_3_eco_repair.odb``.
+- The routing session runs ``global_route``, which routes only the nets
+  without wires, and ``detailed_route``, which keeps the wires of all other
+  nets. The tree rule is taken off the clock tree nets while the routers run,
+  and the tree nets get their saved wires back afterwards (see below).
+- The last session runs the router's own check on the new database with the
+  tree rule on, extracts it and times both corners.
+- The stage fails on any router violation, open net, net over the antenna
+  ratio, check marker on a rerouted net or negative slack. Only a clean result
+  is renamed to ``5_3_eco.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Contents
+   * - ``eco.txt``
+     - slack before, on the old wires after repair and after routing, cells,
+       nets and markers, run time
+   * - ``eco_cells.txt``
+     - every resized or added cell, with its old and new master
+   * - ``worst_paths_eco_before.txt``, ``worst_paths_eco.txt``
+     - 20 worst setup paths at the slow corner, before and after
+   * - ``worst_hold_eco_before.txt``, ``worst_hold_eco.txt``
+     - 20 worst hold paths at the fast corner, before and after
+   * - ``route_drc_eco.rpt``, ``drc_eco_check.rpt``
+     - markers of the router and of the check with the tree rule
+   * - ``electrical_eco.txt``
+     - slew and capacitance violators after the ECO
+
+Forms that failed
+-----------------
+
+Every form was run with OpenROAD 26Q2 on the routed IHP database of
+release-3.
+
+The incremental global router started on the saved guides, with
+``repair_timing`` and its default moves, stopped with RSZ-0074 in the first
+attempt. With sizing alone (``-sequence sizeup``) the same start now runs, but
+the resized nets are estimated from global routes and the repair stops short
+of the 30 ps margin::
+
+   [INFO RSZ-0051] Resized 4 instances: 4 up, 0 up match, 0 down, 0 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+   final | 0 | 4 | 0 | 0 | 0 | +0.0% | 0.024 | -60.5 | 0.0 | 2 | u_selector/sel_phase\[35\]$_SDFF_PP1_/D
+
+Without the incremental global router, ``repair_timing`` crashes at its first
+resize, because it hooks the global router into the database and that router
+holds no routes::
+
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*) in /usr/local/bin/openroad.bin
+    4# odb::dbInst::swapMaster(odb::dbMaster*) in /usr/local/bin/openroad.bin
+    5# rsz::BaseMove::replaceCell(sta::Instance*, sta::LibertyCell const*) in /usr/local/bin/openroad.bin
+
+The stage therefore sizes cells itself with ``dbInst::swapMaster`` and the
+timer, and inserts hold buffers with ``rsz::insert_buffer_before_load_cmd``.
+Neither starts the global router.
+
+The first attempt extracted the database in the session that later ran the
+router. The detailed router then stopped in its first pass, with 14 such
+messages on port nets along the north edge and the notch::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(51.36, 1518.72) end=(51.84, 1518.3), layer Metal2 on net scan_out_0_port
+   Error: DRT-1010
+
+The extractor rewrites every wire it reads. On the release-3 database it took
+the router's patches from 96,840 to none and the wire points from 1,220,549 to
+518,446, and the router cannot read back what it leaves. The untouched
+database, read without extraction, routes with no DRT-1010. This is why the
+extraction runs in a child session.
+
+Clock tree wires
+----------------
+
+The router reads saved wires at the layer's default width and ignores the
+rule that a path carries. The IHP tree rule doubles the width on Metal1 to
+Metal5 (0.40 um against 0.20 um on Metal2), so the router sees every tree net
+narrower than it is drawn. We routed the ECO in three ways.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree rule while routing
+     - Markers by pass
+     - Tree nets rewritten
+     - Setup, hold fast after
+   * - on
+     - 594, 575, 575, 7, 1, 1, 0
+     - 266 of 268, paths with the rule from 4,719 to 8,420
+     - +0.043 ns, +0.008 ns
+   * - off
+     - 0
+     - 266 of 268, paths with the rule from 4,719 to none
+     - +0.049 ns, +0.024 ns
+   * - off, saved tree wires put back
+     - 28, 10, 10, 0
+     - none
+     - +0.047 ns, +0.024 ns
+
+With the rule on, the router finds 568 spacing markers on the untouched
+database in its first pass (202 of the 225 nets in them carry the tree rule,
+and the rest are leaf nets beside them). It mends them by rewriting the tree,
+and about 3,700 more paths come back with the rule than the first routing drew
+with it. The mean clock arrival at the port registers moved from 0.671 to
+0.610 ns at the fast corner, and hold at the fast corner fell from +0.024 to
++0.008 ns. The first row is from a run with an uncommitted change to the IHP
+SDC, which adds a maximum delay from ``apb_rst_n`` to ``clk``.
+
+With the rule off, the router still writes every tree net back, now without
+the rule, so the whole tree would be taken to the default width. The stage
+therefore copies each tree net's wire before the routers run and puts it back
+afterwards. The router has then kept only the default spacing from wires that
+are wider than it saw, which is why the check with the rule on follows. It
+found the same six markers on the untouched database as after the ECO, five of
+them on three tree nets and one on ``u_backend/derivative[94]``, and none on a
+rerouted net.
+
+Results
+-------
+
+The IHP run was made on the committed flow and constraints. It resized three
+cells and routed six nets again.
+
+::
+
+   u_selector/_1320_ sg13g2_inv_4 sg13g2_inv_8
+   u_selector/place19537 sg13g2_buf_2 sg13g2_buf_4
+   g_lane\[10\].u_lane/place21730 sg13g2_buf_1 sg13g2_buf_8
+
+The buffer ahead of the accumulator now drives its three loads in 0.183 ns
+instead of 0.252 ns, and the worst setup path is the same endpoint with
++0.047 ns. The largest move in legalization was 6.7 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - IHP before
+     - IHP after
+     - ASAP7
+   * - Setup WNS, slow / typical / fast
+     - -0.051 / +1.209 / n.a. ns
+     - +0.047 / +1.229 / n.a. ns
+     - +43.0 / +183.2 / n.a. ps, unchanged
+   * - Hold WNS, slow / typical / fast
+     - +0.171 / +0.083 / +0.024 ns
+     - +0.171 / +0.083 / +0.024 ns
+     - +30.9 / +19.6 / +10.5 ps, unchanged
+   * - Cells changed
+     -
+     - 3 resized, 0 added
+     - none
+   * - Nets routed again, other nets rewritten
+     -
+     - 6, 1
+     - none
+   * - Router markers, markers on rerouted nets, antenna nets
+     -
+     - 0, 0, 0
+     - n.a.
+   * - Run time (four threads)
+     -
+     - 767 s, of which 258 s in detailed routing passes
+     - 132 s
+
+The flow defines only the slow and fast corners. The typical figures were
+read in a separate session with the typical Liberty and the unscaled SPEF of
+the same extraction. Before the ECO they equal sign-off's for both kits. The
+flow times setup only at the slow corner and hold at both, so the fast setup
+figures are not given.
+
+ASAP7 passed sign-off in release-2, and the flow's extraction also finds no
+violation, so the stage copied the database (the copy is identical to
+``5_2_detail_route.odb``)::
+
+   no setup or hold violation, 5_3_eco.odb is a copy of 5_2_detail_route.odb
+
+Open points
+-----------
+
+- Hold repair by buffers has not closed a real case yet. The release
+  databases have no hold violation in the flow's extraction.
+- The check with the tree rule relies on the router's own reading, which is
+  blind to the tree's width. Sign-off DRC has not yet been run on an ECO
+  database.
+- The detailed router keeps the ECO nets at the default spacing from the tree
+  wires while it routes. A marker from the check fails the stage, but the
+  router is not asked to mend it.
+- An ASAP7 ECO that routes (its tree rule doubles the spacing only) has not
+  been run to the end.
