@@ -131,8 +131,12 @@ $(call stage,$(1),gds,$(BUILD)/$(1)/6_final.odb flow/scripts/gds.py,$(BUILD)/$(1
 $(call stage,$(1),picture,$(BUILD)/$(1)/6_final.gds flow/scripts/routed_picture.py,$(BUILD)/$(1)/reports/routed.png,\
   $(PYTHON_EXE) $(ROOT)/flow/scripts/routed_picture.py $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/reports/routed.png $(LYP_$(1)))
 
+$(call stage,$(1),unit_picture,$(BUILD)/$(1)/6_final.odb flow/scripts/unit_picture.py,$(BUILD)/$(1)/reports/units.png,\
+  openroad -python -exit $(ROOT)/flow/scripts/unit_picture.py $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/reports/units.png \
+  "$(if $(filter asap7,$(1)),ASAP7,IHP SG13G2)")
+
 .PHONY: $(1)-final
-$(1)-final: $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/reports/routed.png
+$(1)-final: $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/reports/routed.png $(BUILD)/$(1)/reports/units.png
 
 .PHONY: $(1)-place
 $(1)-place: $(1)-report .WAIT $(1)-groute
