@@ -70,8 +70,8 @@ over 20 GB on ASAP7 after it has run. Every session adds its lines to
 Forms that failed
 -----------------
 
-Every form was run with OpenROAD 26Q2 on the routed IHP database of
-release-3.
+Every form was run with OpenROAD 26Q2 on a routed IHP database, the first
+attempt on an earlier one and the rest on that of release-3.
 
 The incremental global router started on the saved guides, with
 ``repair_timing`` and its default moves, stopped with RSZ-0074 in the first
@@ -152,8 +152,8 @@ With the rule off, the router still writes every tree net back, now without
 the rule, so the whole tree would be taken to the default width. The stage
 therefore copies each tree net's wire before the routers run and puts it back
 afterwards. The router has then kept only the default spacing from wires that
-are wider than it saw, which is why the check with the rule on follows. It
-found the same six markers on the untouched database as after the ECO, five of
+are wider than it saw, which is why the check with the rule on follows. The
+check found the same six markers on the untouched database as after the ECO, five of
 them on three tree nets and one on ``u_backend/derivative[94]``, and none on a
 rerouted net.
 
@@ -171,7 +171,11 @@ cells and routed six nets again.
 
 The buffer ahead of the accumulator now drives its three loads in 0.183 ns
 instead of 0.252 ns, and the worst setup path is the same endpoint with
-+0.047 ns. The largest move in legalization was 6.7 um.
++0.047 ns. The largest move in legalization was 6.7 um. The router's passes
+ended with 28, 10, 10 and 0 markers, and it rewrote one net besides the six.
+The finish stage, given ``5_3_eco.odb`` in place of ``5_2_detail_route.odb``,
+reported the same slack and kept every register on a port path within
+0.155 ns of the mean arrival.
 
 .. list-table::
    :header-rows: 1
@@ -202,8 +206,8 @@ instead of 0.252 ns, and the worst setup path is the same endpoint with
      - n.a.
    * - Run time (four threads)
      -
-     - 767 s, of which 258 s in detailed routing passes
-     - 132 s
+     - 709 s, of which 235 s in detailed routing passes
+     - 136 s
 
 The flow defines only the slow and fast corners. The typical figures were
 read in a separate session with the typical Liberty and the unscaled SPEF of
@@ -217,16 +221,55 @@ violation, so the stage copied the database (the copy is identical to
 
    no setup or hold violation, 5_3_eco.odb is a copy of 5_2_detail_route.odb
 
+Hold repair on ASAP7
+--------------------
+
+Hold repair was tried on the ASAP7 database of release-2 with an uncommitted
+version of the ASAP7 SDC and settings, which times the input ports' hold 20 ps
+early and repairs hold with a 10 ps margin. The flow's extraction then finds
+14 endpoints short of hold at the fast corner, the worst by 9.5 ps. The stage
+put 16 buffers (BUFx2 and BUFx4) ahead of them and routed 30 nets again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Setup WNS, slow
+     - +43.007 ps
+     - +43.009 ps
+   * - Hold WNS, fast / slow
+     - -9.535 / +10.879 ps
+     - +0.094 / +31.985 ps
+   * - Router markers by pass
+     -
+     - 65, 5, 5, 0
+   * - Tree nets kept, other nets rewritten
+     -
+     - 94, 1
+   * - Check markers near the rerouted nets, on them
+     -
+     - 94, 0
+
+The worst hold path after the ECO is an input that the stage left alone
+(``apb_pwdata[9]``, +0.094 ps before and after), and no repaired endpoint is
+among the 20 worst. The detailed routing passes took 23 minutes. The check
+over the whole block was killed for memory twice (30 GB beside the router's
+session), so it now runs around each rerouted net, and it was rerun that way
+on this database. In this run each buffer and its new net had the same name,
+and the reader of the final SPEF matched 334 of its lines to the buffer's pins
+instead of the net's nodes. The nets are now named apart, but the run was not
+repeated.
+
 Open points
 -----------
 
-- Hold repair by buffers has not closed a real case yet. The release
-  databases have no hold violation in the flow's extraction.
 - The check with the tree rule relies on the router's own reading, which is
   blind to the tree's width. Sign-off DRC has not yet been run on an ECO
   database.
 - The detailed router keeps the ECO nets at the default spacing from the tree
   wires while it routes. A marker from the check fails the stage, but the
   router is not asked to mend it.
-- An ASAP7 ECO that routes (its tree rule doubles the spacing only) has not
-  been run to the end.
+- The ASAP7 hold case has not been repeated with the renamed nets, and the
+  final stage has only been run after the IHP ECO.

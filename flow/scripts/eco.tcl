@@ -124,32 +124,60 @@ if {$step eq "route"} {
 
 # CHECK AND REPORT
 # The router kept only the default spacing from the tree wires, which are wider than it saw,
-# so a check with the rule on counts the markers that touch a rerouted net. The others were
-# there before the ECO (six on the release-3 IHP database, all on the tree but one). The new
-# wires are then extracted, and only a clean result becomes 5_3_eco.odb.
+# so a check with the rule on counts the markers that touch a rerouted net. It runs around each
+# rerouted net alone, because over the whole ASAP7 block it took 30 GB. The new wires are then
+# extracted, and only a clean result becomes 5_3_eco.odb.
 if {$step eq "check"} {
   open_database 5_3_eco.odb.tmp
-  drt::check_drc -output_file $reports/drc_eco_check.rpt
-  set names [lmap name [split [string trim [exec cat $reports/eco_nets.txt]] "\n"] {string map {\\ ""} $name}]
-  set touching 0
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu 2.0]
+  set names {}
   set total 0
-  foreach line [split [exec cat $reports/drc_eco_check.rpt] "\n"] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+  set touching 0
+  set channel [open $reports/drc_eco_check.rpt w]
+  foreach name [split [string trim [exec cat $reports/eco_nets.txt]] "\n"] {
+    lappend names [string map {\\ ""} $name]
+  }
+  foreach name [split [string trim [exec cat $reports/eco_nets.txt]] "\n"] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
       continue
     }
-    incr total
-    foreach source [regexp -all -inline {net:\S+} [string map {\\ ""} $sources]] {
-      if {[string range $source 4 end] in $names} {
-        incr touching
-        break
+    set xs {}
+    set ys {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    drt::check_drc -output_file $build/drc_eco_box.rpt -box [list \
+      [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+      [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+    set text [exec cat $build/drc_eco_box.rpt]
+    puts -nonewline $channel $text
+    foreach line [split $text "\n"] {
+      if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        continue
+      }
+      incr total
+      foreach source [regexp -all -inline {net:\S+} [string map {\\ ""} $sources]] {
+        if {[string range $source 4 end] in $names} {
+          incr touching
+          break
+        }
       }
     }
   }
+  close $channel
 
   set_propagated_clock [all_clocks]
   extract_corners 5_3_eco_after
   read_constraints_with_tree
-  add_lines [list "check with the tree rule: $total markers, $touching on rerouted nets" \
+  add_lines [list "check with the tree rule around the rerouted nets: $total markers, $touching on rerouted nets" \
     "routed, after the ECO" {*}[slack_lines] {*}[cell_lines]]
   report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew cap fanout} -digits 3 > $reports/worst_paths_eco.txt
@@ -362,7 +390,7 @@ foreach pin [lsort -unique $hold_pins] {
   for {set count 0} {$count < 4 && [get_property $pin slack_min] < $hold_margin} {incr count} {
     set setup_floor [expr {min([lindex [worst_slacks] 0], $setup_margin)}]
     rsz::insert_buffer_before_load_cmd $pin [lindex [get_lib_cells [lindex $buffers 0]] 0] \
-      [sta::distance_ui_sta [ord::dbu_to_microns $x]] [sta::distance_ui_sta [ord::dbu_to_microns $y]] 1 eco_hold eco_hold
+      [sta::distance_ui_sta [ord::dbu_to_microns $x]] [sta::distance_ui_sta [ord::dbu_to_microns $y]] 1 eco_hold eco_hold_net
     set buffer [buffer_driving $pin]
     set best ""
     set best_slack -1e30
