@@ -58,28 +58,148 @@ if {$step eq "extract"} {
   exit
 }
 
+proc rule_width {layer rule} {
+  set layer_rule [$rule getLayerRule $layer]
+  if {$layer_rule eq "NULL"} {
+    return [$layer getWidth]
+  }
+  return [$layer_rule getWidth]
+}
+
+# TREE AS FIXED SHAPES
+# The detailed router reads saved wires at the default width. With the IHP tree rule (double
+# width) on, it takes the untouched tree for 568 spacing errors and rewrites it. With no rule on
+# the tree, it keeps only the default spacing from wires that are twice as wide, which left a
+# Metal5 spacing error (M5.b, M5.e) beside a tree net in one run. So while it runs, every tree net
+# is a special net whose wires are copied into fixed shapes at the rule's width, which the router
+# sees as drawn and never moves. The decoder can't return a patch's rectangle in Tcl, so patches
+# are read from the wire's own codes (14 is a rectangle, then its four offsets from the point).
+proc tree_to_shapes {net rule} {
+  set wire [$net getWire]
+  set patches {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 0x1F) == 14} {
+      lappend patches [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+        [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+    }
+  }
+
+  set swire [odb::dbSWire_create $net ROUTED]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer NULL
+  set previous {}
+  for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+    switch -- $op \
+      $odb::dbWireDecoder_PATH - \
+      $odb::dbWireDecoder_JUNCTION - \
+      $odb::dbWireDecoder_SHORT {
+        set layer [$decoder getLayer]
+        set previous {}
+      } \
+      $odb::dbWireDecoder_POINT - \
+      $odb::dbWireDecoder_POINT_EXT {
+        set half [expr {[rule_width $layer $rule] / 2}]
+        lassign [$decoder getPoint] x y
+        set extension $half
+        if {$op == $odb::dbWireDecoder_POINT_EXT} {
+          set extension [lindex [$decoder getPoint_ext] 2]
+        }
+        if {[llength $previous]} {
+          lassign $previous x0 y0 extension0
+          if {$x0 == $x} {
+            set box [list [expr {$x - $half}] [expr {min($y0, $y) - ($y0 < $y ? $extension0 : $extension)}] \
+              [expr {$x + $half}] [expr {max($y0, $y) + ($y0 < $y ? $extension : $extension0)}]]
+          } else {
+            set box [list [expr {min($x0, $x) - ($x0 < $x ? $extension0 : $extension)}] [expr {$y - $half}] \
+              [expr {max($x0, $x) + ($x0 < $x ? $extension : $extension0)}] [expr {$y + $half}]]
+          }
+          odb::dbSBox_create $swire $layer {*}$box NONE
+        }
+        set previous [list $x $y $extension]
+      } \
+      $odb::dbWireDecoder_TECH_VIA - \
+      $odb::dbWireDecoder_VIA {
+        set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+        lassign $previous x y
+        odb::dbSBox_create $swire $via $x $y NONE
+        set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
+        set previous [list $x $y [expr {[rule_width $layer $rule] / 2}]]
+      } \
+      $odb::dbWireDecoder_RECT {
+        lassign $previous x y
+        set patches [lassign $patches patch]
+        lassign $patch left bottom right top
+        odb::dbSBox_create $swire $layer [expr {$x + $left}] [expr {$y + $bottom}] \
+          [expr {$x + $right}] [expr {$y + $top}] NONE
+      } \
+      $odb::dbWireDecoder_VWIRE {
+        error "tree net [$net getName] has a virtual wire, which the ECO can't hold as shapes"
+      }
+  }
+  if {[llength $patches]} {
+    error "tree net [$net getName]: [llength $patches] patches were not read back"
+  }
+  $net setSpecial
+}
+
+# Each tree net becomes a special net with its shapes, and keeps a copy of its wire.
+proc hold_tree {} {
+  set tree_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set saved [odb::dbWire_create [ord::get_db_block]]
+    $saved append [$net getWire]
+    lappend tree_nets $net $saved
+    tree_to_shapes $net $rule
+    odb::dbWire_destroy [$net getWire]
+    $net clearGuides
+  }
+  return $tree_nets
+}
+
+proc release_tree {tree_nets} {
+  foreach {net saved} $tree_nets {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      error "the router wrote a wire on tree net [$net getName]"
+    }
+    $saved attach $net
+  }
+}
+
 # ROUTING
 # The global router only routes nets without wires, and the detailed router keeps the wires of
-# every other net. It reads saved wires at the default width, though. With the IHP tree rule
-# (double width) on, it takes the untouched tree for 568 spacing errors and mends them by
-# rewriting the tree, and with the rule off it writes every tree net back at the default width.
-# So the rule comes off while it runs, and the tree nets then get their saved wires back.
+# every other net unless it must move them. The router skips special nets but still reads their
+# guides, so the tree nets lose theirs. Resized cells have no pin access, and the router crashes
+# writing back a mix of old and new access points, so it computes every cell's access afresh.
 if {$step eq "route"} {
   open_database 5_3_eco_repair.odb
   set block [ord::get_db_block]
   clock_wires
   set open_nets [split [string trim [exec cat $reports/eco_nets.txt]] "\n"]
 
-  set tree_nets {}
-  foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL" || [$net getWire] eq "NULL"} {
-      continue
+  set tree_nets [hold_tree]
+
+  set access_count 0
+  foreach inst [$block getInsts] {
+    set access_count [expr {max($access_count, [$inst getPinAccessIdx] + 1)}]
+    $inst setPinAccessIdx -1
+  }
+  foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index 0} {$index < $access_count} {incr index} {
+          $mpin clearPinAccess $index
+        }
+      }
     }
-    set saved [odb::dbWire_create $block]
-    $saved append [$net getWire]
-    lappend tree_nets $net $rule $saved
-    $net setNonDefaultRule NULL
   }
   set signatures_before [wire_signatures]
 
@@ -87,6 +207,9 @@ if {$step eq "route"} {
     set_global_routing_layer_adjustment {*}$adjustment
   }
   global_route -allow_congestion -verbose -congestion_report_file $reports/congestion_eco.rpt
+  foreach {net saved} $tree_nets {
+    $net clearGuides
+  }
   set route_options [list -output_drc $reports/route_drc_eco.rpt -output_maze $build/maze_eco.log -drc_report_iter_step 5 -verbose 1]
   detailed_route {*}$route_options
   set rounds 0
@@ -100,20 +223,19 @@ if {$step eq "route"} {
   set markers [regexp -all -line {violation type:} [exec cat $reports/route_drc_eco.rpt]]
   set antenna_nets [check_antennas -report_file $reports/antennas_eco.txt]
 
-  foreach {net rule saved} $tree_nets {
-    $net setNonDefaultRule $rule
-    odb::dbWire_destroy [$net getWire]
-    $saved attach $net
-  }
-  set rewritten 0
+  release_tree $tree_nets
+  set rewritten {}
   dict for {name signature} [wire_signatures] {
     if {$name ni $open_nets && [dict exists $signatures_before $name]
         && [dict get $signatures_before $name] != $signature} {
-      incr rewritten
+      lappend rewritten $name
     }
   }
+  set channel [open $reports/eco_rewritten.txt w]
+  puts $channel [join $rewritten "\n"]
+  close $channel
   add_lines [list "[llength $open_nets] nets routed again, router violations $markers" \
-    "[expr {[llength $tree_nets] / 3}] tree nets kept their wires, $rewritten other nets rewritten by the router" \
+    "[expr {[llength $tree_nets] / 2}] tree nets held as fixed shapes, [llength $rewritten] other nets rewritten by the router" \
     "antenna repair rounds $rounds, nets still over the ratio $antenna_nets"]
   if {![design_is_routed] || $markers > 0 || $antenna_nets > 0} {
     error "the ECO route left $markers router violations, $antenna_nets nets over the antenna ratio or open nets"
@@ -123,10 +245,9 @@ if {$step eq "route"} {
 }
 
 # CHECK AND REPORT
-# The router kept only the default spacing from the tree wires, which are wider than it saw,
-# so a check with the rule on counts the markers that touch a rerouted net. It runs around each
-# rerouted net alone, because over the whole ASAP7 block it took 30 GB. The new wires are then
-# extracted, and only a clean result becomes 5_3_eco.odb.
+# The router's own check, with the tree held as shapes as in routing, counts the markers that
+# touch a net which the router wrote, new or rewritten. It runs around each of those nets alone,
+# because over the whole ASAP7 block it took 30 GB. The new wires are then extracted, and only a clean result becomes 5_3_eco.odb.
 if {$step eq "check"} {
   open_database 5_3_eco.odb.tmp
   set block [ord::get_db_block]
@@ -135,10 +256,13 @@ if {$step eq "check"} {
   set total 0
   set touching 0
   set channel [open $reports/drc_eco_check.rpt w]
-  foreach name [split [string trim [exec cat $reports/eco_nets.txt]] "\n"] {
+  set tree_nets [hold_tree]
+  set checked [concat [split [string trim [exec cat $reports/eco_nets.txt]] "\n"] \
+    [split [string trim [exec cat $reports/eco_rewritten.txt]] "\n"]]
+  foreach name $checked {
     lappend names [string map {\\ ""} $name]
   }
-  foreach name [split [string trim [exec cat $reports/eco_nets.txt]] "\n"] {
+  foreach name $checked {
     set wire [[$block findNet $name] getWire]
     if {$wire eq "NULL"} {
       continue
@@ -173,11 +297,12 @@ if {$step eq "check"} {
     }
   }
   close $channel
+  release_tree $tree_nets
 
   set_propagated_clock [all_clocks]
   extract_corners 5_3_eco_after
   read_constraints_with_tree
-  add_lines [list "check with the tree rule around the rerouted nets: $total markers, $touching on rerouted nets" \
+  add_lines [list "check with the tree held as shapes around the new and rewritten nets: $total markers, $touching on those nets" \
     "routed, after the ECO" {*}[slack_lines] {*}[cell_lines]]
   report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew cap fanout} -digits 3 > $reports/worst_paths_eco.txt
@@ -186,7 +311,7 @@ if {$step eq "check"} {
   tee -quiet -file $reports/electrical_eco.txt {report_check_types -max_slew -max_capacitance -violators}
   lassign [worst_slacks] setup hold_fast hold_slow
   if {$touching > 0} {
-    error "$touching markers of the check with the tree rule touch a rerouted net"
+    error "$touching markers of the check with the tree held as shapes touch a new or rewritten net"
   }
   if {$setup < 0 || $hold_fast < 0 || $hold_slow < 0} {
     error "the ECO did not close timing on the new wires"
