@@ -215,8 +215,8 @@ checks-bad: ci-place
 	@echo "checks-bad: every bad case was refused"
 
 # SIGN-OFF
-# Both kits to GDS, then the sign-off command and our own checks on each level, both levels
-# side by side. Every step runs, and the target fails at the end if any of them failed.
+# Both kits to GDS, then the hand-off views, the sign-off command and our own checks on each
+# level, both levels side by side. Every step runs, and the target fails at the end if any of them failed.
 # The IR feed points are committed, because every signoff run reads the configuration. They
 # are remade here from the final layouts, and git shows any change. RECORD=1 writes the run's
 # figures to runs/signoff.csv.
@@ -229,6 +229,7 @@ sources-$(1): $(1)-final
 
 signoff-$(1): sources-$(1)
 	@failed=0; \
+	$(MAKE) --no-print-directory handoff-views-$(1) || failed=1; \
 	signoff run signoff/tisc_$(1).toml -j $(THREADS) $(if $(filter 1,$(RECORD)),--record) \
 	  --out $(BUILD)/signoff/tisc_$(1) > $(BUILD)/signoff_$(1).log 2>&1 || failed=1; \
 	tail -n 40 $(BUILD)/signoff_$(1).log; \
@@ -288,7 +289,8 @@ help:
 	@echo "                  RECORD=1 also writes runs/signoff.csv"
 	@echo "make checks-KIT   the project checks on one kit's final layout; checks-bad runs their bad cases"
 	@echo "make handoff      after make signoff: LEF abstract, Liberty per corner, SDC, netlists, SPEF and"
-	@echo "                  GDS of each kit, the hand-off test, and the text views copied to handoff/KIT;"
+	@echo "                  GDS of each kit (make signoff builds them too), the hand-off test, and the"
+	@echo "                  text views copied to handoff/KIT;"
 	@echo "                  handoff-bad runs the test's bad cases"
 	@echo "make ci           the test command: model tests, sign-off function checks, ci-place, early checks,"
 	@echo "                  floorplan check"

@@ -1,7 +1,8 @@
 # HAND-OFF VIEWS
-# Each kit's views come from its signed-off database, $(BUILD)/KIT/6_final.odb, so make signoff
-# runs first. The targets always run. Text views are copied into handoff/KIT/ once the hand-off
-# test has passed, and git shows any change. GDS, netlists and SPEF stay in $(BUILD)/handoff/KIT/.
+# Each kit's views come from its final database, $(BUILD)/KIT/6_final.odb. make signoff builds
+# them ahead of the signoff run, which compares the committed text views with them. Text views
+# are copied into handoff/KIT/ once the hand-off test has passed, and git shows any change.
+# GDS, netlists and SPEF stay in $(BUILD)/handoff/KIT/.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS_asap7 := SS TT FF
 HANDOFF_CORNERS_sg13g2 := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -27,11 +28,24 @@ if ! ( $(3) ) > $(HANDOFF)/$(1)/logs/$(2).log 2>&1; then \
 fi
 endef
 
+# $(1) kit
+HANDOFF_INPUTS = $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.gds $(COMMON) $(CORNERS) flow/$(1)/settings.tcl \
+  $(sort $(wildcard flow/scripts/handoff_*)) constraints/tisc_$(1)_func.sdc constraints/tisc_$(1)_shift.sdc
+
+# The views are built again only when the content of their inputs changes, as a flow stage is.
 define kit_handoff
-.PHONY: handoff-views-$(1) handoff-test-$(1) handoff-$(1)
+.PHONY: handoff-views-$(1) handoff-build-views-$(1) handoff-test-$(1) handoff-$(1)
 handoff-views-$(1):
 	@test -f $(BUILD)/$(1)/6_final.odb -a -f $(BUILD)/$(1)/6_final.gds || \
-	  { echo "$(1) handoff: no signed-off database in $(BUILD)/$(1), run make signoff-$(1) first"; exit 1; }
+	  { echo "$(1) handoff: no final database in $(BUILD)/$(1), run make $(1)-final first"; exit 1; }
+	@mkdir -p $(HANDOFF) && sha256sum $(HANDOFF_INPUTS) | sha256sum > $(HANDOFF)/$(1)_views.hash
+	@if cmp -s $(HANDOFF)/$(1)_views.hash $(HANDOFF)/$(1)/views.done; then \
+	  echo "$(1) handoff: views up to date"; \
+	else \
+	  $(MAKE) --no-print-directory handoff-build-views-$(1) && cp $(HANDOFF)/$(1)_views.hash $(HANDOFF)/$(1)/views.done; \
+	fi
+
+handoff-build-views-$(1):
 	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
 	@cp $(BUILD)/$(1)/6_final.gds $(HANDOFF)/$(1)/tisc_$(1).gds
 	@$(call handoff_step,$(1),views,cd $(HANDOFF)/$(1) && $(HANDOFF_ENV) BUILD_DIR=$(HANDOFF)/$(1) \
