@@ -51,6 +51,18 @@ proc worst_slacks {} {
   return $slacks
 }
 
+# Pins over the slew limit, with the limit, from the timer's own report.
+proc slew_violators {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set violators {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+(\S+)\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin limit]} {
+      dict set violators $pin $limit
+    }
+  }
+  return $violators
+}
+
 # EXTRACTION BEFORE THE ECO
 if {$step eq "extract"} {
   open_database 5_2_detail_route.odb
@@ -303,7 +315,7 @@ if {$step eq "check"} {
   extract_corners 5_3_eco_after
   read_constraints_with_tree
   add_lines [list "check with the tree held as shapes around the new and rewritten nets: $total markers, $touching on those nets" \
-    "routed, after the ECO" {*}[slack_lines] {*}[cell_lines]]
+    "routed, after the ECO" {*}[slack_lines] "slew: [dict size [slew_violators]] pins over the limit" {*}[cell_lines]]
   report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew cap fanout} -digits 3 > $reports/worst_paths_eco.txt
   report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
@@ -333,16 +345,17 @@ dict for {corner scale} $extraction_scale {
 }
 read_constraints_with_tree
 lassign [worst_slacks] setup_before hold_fast_before hold_slow_before
-add_lines [list "routed, before the ECO" {*}[slack_lines]]
+set slew_before [slew_violators]
+add_lines [list "routed, before the ECO" {*}[slack_lines] "slew: [dict size $slew_before] pins over the limit"]
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap fanout} -digits 3 > $reports/worst_paths_eco_before.txt
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -digits 3 > $reports/worst_hold_eco_before.txt
 
 # NOTHING TO REPAIR
-if {$setup_before >= 0 && $hold_fast_before >= 0 && $hold_slow_before >= 0} {
+if {$setup_before >= 0 && $hold_fast_before >= 0 && $hold_slow_before >= 0 && [dict size $slew_before] == 0} {
   file copy -force $build/5_2_detail_route.odb $build/5_3_eco.odb.tmp
-  add_lines [list "no setup or hold violation, 5_3_eco.odb is a copy of 5_2_detail_route.odb" \
+  add_lines [list "no setup, hold or slew violation, 5_3_eco.odb is a copy of 5_2_detail_route.odb" \
     "run time [expr {[clock seconds] - $start}] s"]
   file rename -force $build/5_3_eco.odb.tmp $build/5_3_eco.odb
   exit
@@ -540,8 +553,57 @@ foreach pin [lsort -unique $hold_pins] {
     incr inserted
   }
 }
+# SLEW REPAIR BY LOAD SPLITTING
+# The loads of a net that are over the slew limit get a buffer of their own at their centroid.
+# Sizing the driver does not help where the wire sets the slew: on a lane net of 100 loads over
+# 35 um the far pins read 0.394 ns behind a BUFx10 and 0.382 ns behind a BUFx24, against 0.32 ns.
+# The buffer is the smallest whose slew at those loads stays within half the limit before their
+# new wire exists, so that half is left for the wire. Clock nets are not touched.
+set slew_loads {}
+dict for {name limit} $slew_before {
+  set pin [sta::find_pin $name]
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  dict lappend slew_loads $net [list $pin $limit]
+}
+set split 0
+dict for {net loads} $slew_loads {
+  set pins [lmap load $loads {lindex $load 0}]
+  set limit [tcl::mathfunc::min {*}[lmap load $loads {lindex $load 1}]]
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+  set setup_floor [expr {min([lindex [worst_slacks] 0], $setup_margin)}]
+  insert_buffer -buffer_cell [lindex $buffers 0] -load_pins $pins -location [list $x $y] \
+    -buffer_name eco_slew -net_name eco_slew_net
+  set buffer [buffer_driving [lindex $pins 0]]
+  set best ""
+  foreach size $buffers {
+    if {![$buffer swapMaster [[ord::get_db] findMaster $size]]} {
+      continue
+    }
+    set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    if {$slew <= $limit / 2 && [acceptable $setup_floor]} {
+      set best $size
+      break
+    }
+  }
+  if {$best eq ""} {
+    remove_buffer $buffer
+    continue
+  }
+  incr split
+}
 add_lines [list "sizing: $resized cells resized" "hold: $inserted buffers on [llength [lsort -unique $hold_pins]] endpoints" \
-  "estimated on the old wires" {*}[slack_lines]]
+  "slew: $split buffers on [dict size $slew_loads] nets" "estimated on the old wires" {*}[slack_lines]]
 lassign [worst_slacks] setup hold_fast hold_slow
 if {$setup < 0 || $hold_fast < 0 || $hold_slow < 0} {
   error "the repair left setup or hold violations on the old wires, so the design is not routed again"
