@@ -82,10 +82,10 @@ proc rule_width {layer rule} {
 # The detailed router reads saved wires at the default width. With the IHP tree rule (double
 # width) on, it takes the untouched tree for 568 spacing errors and rewrites it. With no rule on
 # the tree, it keeps only the default spacing from wires that are twice as wide, which left a
-# Metal5 spacing error (M5.b, M5.e) beside a tree net in one run. So while it runs, every tree net
-# is a special net whose wires are copied into fixed shapes at the rule's width, which the router
-# sees as drawn and never moves. The decoder can't return a patch's rectangle in Tcl, so patches
-# are read from the wire's own codes (14 is a rectangle, then its four offsets from the point).
+# Metal5 spacing error (M5.b, M5.e) beside a tree net in one run. So while it runs, such a tree
+# net is a special net whose wires are copied into fixed shapes at the rule's width, which the
+# router sees as drawn and never moves. The decoder can't return a patch's rectangle in Tcl, so
+# patches are read from the wire's own codes (14 is a rectangle, then its four offsets).
 proc tree_to_shapes {net rule} {
   set wire [$net getWire]
   set patches {}
@@ -155,32 +155,62 @@ proc tree_to_shapes {net rule} {
   $net setSpecial
 }
 
-# Each tree net becomes a special net with its shapes, and keeps a copy of its wire.
-proc hold_tree {} {
+proc rule_widens {rule} {
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Each tree net keeps a copy of its wire. Where its rule widens the wires (IHP), the net becomes a
+# special net with its shapes. Where the rule only widens the spacing (ASAP7), the router reads
+# the wires as drawn, and the rule comes off while it routes, as sign-off holds others to the
+# kit's spacing only. Held as shapes there, the tree was left with two corner spacing errors on
+# M4 beside rewritten nets, which the router had not flagged. The check after routing keeps such
+# a rule on.
+proc hold_tree {routing} {
   set tree_nets {}
   foreach net [[ord::get_db_block] getNets] {
     set rule [$net getNonDefaultRule]
     if {$rule eq "NULL" || [$net getWire] eq "NULL"} {
       continue
     }
+    set widens [rule_widens $rule]
+    if {!$widens && !$routing} {
+      continue
+    }
     set saved [odb::dbWire_create [ord::get_db_block]]
     $saved append [$net getWire]
-    lappend tree_nets $net $saved
-    tree_to_shapes $net $rule
-    odb::dbWire_destroy [$net getWire]
-    $net clearGuides
+    lappend tree_nets $net $saved $rule $widens
+    if {$widens} {
+      tree_to_shapes $net $rule
+      odb::dbWire_destroy [$net getWire]
+      $net clearGuides
+    } else {
+      $net setNonDefaultRule NULL
+    }
   }
   return $tree_nets
 }
 
 proc release_tree {tree_nets} {
-  foreach {net saved} $tree_nets {
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    if {[$net getWire] ne "NULL"} {
-      error "the router wrote a wire on tree net [$net getName]"
+  foreach {net saved rule widens} $tree_nets {
+    if {$widens} {
+      foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+      }
+      $net clearSpecial
+      if {[$net getWire] ne "NULL"} {
+        error "the router wrote a wire on tree net [$net getName]"
+      }
+    } else {
+      $net setNonDefaultRule $rule
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
     $saved attach $net
   }
@@ -197,7 +227,7 @@ if {$step eq "route"} {
   clock_wires
   set open_nets [split [string trim [exec cat $reports/eco_nets.txt]] "\n"]
 
-  set tree_nets [hold_tree]
+  set tree_nets [hold_tree 1]
 
   set access_count 0
   foreach inst [$block getInsts] {
@@ -219,8 +249,10 @@ if {$step eq "route"} {
     set_global_routing_layer_adjustment {*}$adjustment
   }
   global_route -allow_congestion -verbose -congestion_report_file $reports/congestion_eco.rpt
-  foreach {net saved} $tree_nets {
-    $net clearGuides
+  foreach {net saved rule widens} $tree_nets {
+    if {$widens} {
+      $net clearGuides
+    }
   }
   set route_options [list -output_drc $reports/route_drc_eco.rpt -output_maze $build/maze_eco.log -drc_report_iter_step 5 -verbose 1]
   detailed_route {*}$route_options
@@ -247,7 +279,7 @@ if {$step eq "route"} {
   puts $channel [join $rewritten "\n"]
   close $channel
   add_lines [list "[llength $open_nets] nets routed again, router violations $markers" \
-    "[expr {[llength $tree_nets] / 2}] tree nets held as fixed shapes, [llength $rewritten] other nets rewritten by the router" \
+    "[expr {[llength $tree_nets] / 4}] tree nets kept their wires, [llength $rewritten] other nets rewritten by the router" \
     "antenna repair rounds $rounds, nets still over the ratio $antenna_nets"]
   if {![design_is_routed] || $markers > 0 || $antenna_nets > 0} {
     error "the ECO route left $markers router violations, $antenna_nets nets over the antenna ratio or open nets"
@@ -257,8 +289,8 @@ if {$step eq "route"} {
 }
 
 # CHECK AND REPORT
-# The router's own check, with the tree held as shapes as in routing, counts the markers that
-# touch a net which the router wrote, new or rewritten. It runs around each of those nets alone,
+# The router's own check, with a widened tree held as shapes as in routing, counts the markers
+# that touch a net which the router wrote, new or rewritten. It runs around each of those nets alone,
 # because over the whole ASAP7 block it took 30 GB. The new wires are then extracted, and only a clean result becomes 5_3_eco.odb.
 if {$step eq "check"} {
   open_database 5_3_eco.odb.tmp
@@ -268,7 +300,7 @@ if {$step eq "check"} {
   set total 0
   set touching 0
   set channel [open $reports/drc_eco_check.rpt w]
-  set tree_nets [hold_tree]
+  set tree_nets [hold_tree 0]
   set checked [concat [split [string trim [exec cat $reports/eco_nets.txt]] "\n"] \
     [split [string trim [exec cat $reports/eco_rewritten.txt]] "\n"]]
   foreach name $checked {
@@ -314,7 +346,7 @@ if {$step eq "check"} {
   set_propagated_clock [all_clocks]
   extract_corners 5_3_eco_after
   read_constraints_with_tree
-  add_lines [list "check with the tree held as shapes around the new and rewritten nets: $total markers, $touching on those nets" \
+  add_lines [list "check around the new and rewritten nets: $total markers, $touching on those nets" \
     "routed, after the ECO" {*}[slack_lines] "slew: [dict size [slew_violators]] pins over the limit" {*}[cell_lines]]
   report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew cap fanout} -digits 3 > $reports/worst_paths_eco.txt
@@ -323,7 +355,7 @@ if {$step eq "check"} {
   tee -quiet -file $reports/electrical_eco.txt {report_check_types -max_slew -max_capacitance -violators}
   lassign [worst_slacks] setup hold_fast hold_slow
   if {$touching > 0} {
-    error "$touching markers of the check with the tree held as shapes touch a new or rewritten net"
+    error "$touching markers of the check touch a new or rewritten net"
   }
   if {$setup < 0 || $hold_fast < 0 || $hold_slow < 0} {
     error "the ECO did not close timing on the new wires"
