@@ -38,14 +38,24 @@ over 20 GB on ASAP7 after it has run. Every session adds its lines to
   resized cells move.
 - The wires of every net on a changed cell are destroyed, and the main session
   writes ``5_3_eco_repair.odb``.
-- The routing session runs ``global_route``, which routes only the nets
-  without wires, and ``detailed_route``, which keeps the wires of all other
-  nets. The tree rule is taken off the clock tree nets while the routers run,
-  and the tree nets get their saved wires back afterwards (see below).
-- The last session runs the router's own check on the new database with the
-  tree rule on, extracts it and times both corners.
+- Slew is repaired by splitting loads. The loads of a net that are over the
+  slew limit get a buffer of their own at their centroid, the smallest whose
+  slew at those loads stays within half the limit before the new wire exists.
+  Clock nets are left alone.
+- The routing session saves the wire of every clock tree net. Where the tree
+  rule widens the wires (IHP), the net becomes a special net whose wires are
+  copied into fixed shapes at the rule's width. Where it only widens the
+  spacing (ASAP7), the rule comes off while the routers run. The session
+  clears the pin access of every cell, runs ``global_route``, which routes
+  only the nets without wires, and ``detailed_route``, which keeps the wires
+  of all other nets unless it must move them. The tree nets then get their
+  rules and saved wires back (see below).
+- The last session runs the router's own check around every net that the
+  router wrote, new or rewritten, with a widened tree held as shapes again,
+  then extracts the database and times both corners.
 - The stage fails on any router violation, open net, net over the antenna
-  ratio, check marker on a rerouted net or negative slack. Only a clean result
+  ratio, check marker on a new or rewritten net or negative slack, and it
+  reports the pins over the slew limit before and after. Only a clean result
   is renamed to ``5_3_eco.odb``.
 
 .. list-table::
@@ -262,14 +272,110 @@ and the reader of the final SPEF matched 334 of its lines to the buffer's pins
 instead of the net's nodes. The nets are now named apart, but the run was not
 repeated.
 
+Tree held as shapes
+-------------------
+
+Run release-5 was the first sign-off of an ECO database. Its IHP ECO resized
+two cells and routed three nets again, with the tree rule off, and the router
+rewrote one more net, ``acc_skew[92]``. Sign-off's routing and DRC checks
+then failed on one place, the only failures of that run::
+
+   fail rules/Metal_Spacing/Metal5: 2 in .../routing/violations.txt: acc_skew[92] and
+        clknet_3_2_0_clk_regs at 420.430 969.200 um, acc_skew[92] and clknet_3_2_0_clk_regs at 420.452 969.200 um
+   fail rule/M5.b: 1 of '5.17. M5.b: Min. Metal5 space or notch: 0.21 um.' at (420.45, 969.20) in tisc
+   fail rule/M5.e: 1 of '5.17. M5.e Min. space of Metal5 lines if, at least one line is wider than 0.195 um and the parallel run is more than 1.0 um is 0.24 um' at (420.45, 969.20) in tisc
+
+``clknet_3_2_0_clk_regs`` is a tree net, 0.40 um wide on Metal5. With the
+rule off, the router saw it at 0.20 um and kept the new wire 0.21 um from
+that edge, so 0.11 um from the drawn one. The stage's own check missed it for
+two reasons: it ran only around the three rerouted nets, and the router's
+check reads the tree at the default width too. Two other forms were tried on
+the same database before the fix:
+
+- A rule of the default width and double spacing on the tree while routing,
+  so that seen from the centre line the spacing covers the wider drawing.
+  The router's first pass found 559 markers against the tree's existing
+  neighbours, which the first routing had drawn closer than that rule, and it
+  began to rewrite them. We stopped it.
+- The tree as special nets with fixed shapes, as now, but with the saved pin
+  access kept. The router reached 0 markers in five minutes and then crashed
+  writing the access points back::
+
+     2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*) in /usr/local/bin/openroad.bin
+     3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*) in /usr/local/bin/openroad.bin
+
+The resized cells have no pin access in the database, while every other cell
+keeps the first routing's. The stage now clears the whole catalog, so the
+router computes every cell's access afresh (99 cell patterns on IHP, under a
+minute), and it clears the tree nets' guides, which the router reads even for
+special nets (DRT-0218 on 32 of them otherwise). On the release-5 database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tree rule off (release-5)
+     - Tree held as shapes
+   * - Router markers by pass
+     - 0
+     - 40, 29, 29, 2, 2, 0
+   * - Nets routed again, other nets rewritten
+     - 3, 1
+     - 3, 15 (``acc_skew[92]`` among them)
+   * - Check markers around new and rewritten nets
+     - 0 (around the 3 only, tree at default width)
+     - 0 (around all 18, tree as drawn)
+   * - Setup slow, hold fast after the ECO
+     - +0.030 ns, +0.014 ns
+     - +0.031 ns, +0.014 ns
+
+Run release-6 took this form on both kits. IHP then passed sign-off. On
+ASAP7 the router rewrote seven nets, and sign-off's routing check found two
+corner spacing errors on M4 between two of them and tree nets, which neither
+the router nor its check had flagged. The ASAP7 tree rule only doubles the
+spacing, so the router reads those wires at their drawn width and needs no
+shapes, and with the rule taken off (release-5) ASAP7's routing and DRC had
+passed. The stage now holds a tree net as shapes only where its rule widens
+the wires. Run release-7 is the result (see ``Make signoff runs``).
+
+Slew repair
+-----------
+
+Run release-5's ASAP7 layout failed sign-off's slew check on 55 pins of one
+net in lane 5: ``place2560``, a BUFx10 that placement repair put on
+``upd_spare[5]``, drives 100 loads spread over 35 um, and the far ones saw
+0.373 ns at SS against 0.32 ns. The flow read 0.394 ns after the ECO. On the
+routed database, with the flow's extraction, the far pins read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver
+     - Worst slew at the loads
+     - Pins over 0.32 ns
+   * - BUFx10 (as routed)
+     - 393.7 ps
+     - 56
+   * - BUFx12f
+     - 389.5 ps
+     - 56
+   * - BUFx16f
+     - 384.7 ps
+     - 55
+   * - BUFx24
+     - 382.3 ps
+     - 53
+
+The wire sets the slew, so sizing is no cure. In run release-6 the stage put
+a BUFx3 at the centroid of the 55 loads over the limit, and after routing
+and extraction no pin was over the limit at either corner.
+
 Open points
 -----------
 
-- The check with the tree rule relies on the router's own reading, which is
-  blind to the tree's width. Sign-off DRC has not yet been run on an ECO
-  database.
-- The detailed router keeps the ECO nets at the default spacing from the tree
-  wires while it routes. A marker from the check fails the stage, but the
-  router is not asked to mend it.
-- The ASAP7 hold case has not been repeated with the renamed nets, and the
-  final stage has only been run after the IHP ECO.
+- The router's check does not see every rule against a tree held as shapes:
+  on ASAP7 it missed two corner spacing errors. On IHP the tree is checked
+  only that way, and only sign-off's DRC covers the rest.
+- Placement repair left a 100-load net that the ECO had to split. The cause,
+  at placement, is not fixed.
+- The ASAP7 hold case has not been repeated with the renamed nets.

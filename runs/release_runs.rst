@@ -248,3 +248,180 @@ Detailed routing took 77 minutes and ended with 0 violations (14,818 after
 the first pass). The IR drop passes with 0.13% to spare, so the estimate at
 placement was far too hopeful and must not be trusted for the next grid
 change. The routed picture is ``asap7_routed.png``.
+
+Both kits: release-4 and release-5
+----------------------------------
+
+Run release-4 was ``make signoff RECORD=1`` from a clean clone at commit
+3250d96, with the RTL change for design review S5, the ASAP7 hold margin of
+10 ps on every endpoint and 20 ps more on the inputs (flow only), and the ECO
+stage. It was cut off when its machine was shut down, during the ASAP7
+detailed routing and the IHP ECO's routing. Nothing of it was kept.
+
+Run release-5 was the same command from a clean clone at commit 3ddae6c, which
+differs from 3250d96 only in the ECO stage's check and in the unit picture.
+Both kits were built side by side at four threads each. Its stages up to
+detailed routing gave the same figures as release-4 had printed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ASAP7
+     - IHP SG13G2
+   * - Setup, hold fast at global route (flow)
+     - +5.0 ps, +10.0 ps
+     - -0.496 ns, +0.052 ns
+   * - Placed cells, utilization at global route
+     - 60,185, 50.9%
+     - 67,809, 49.6%
+   * - Detailed routing, markers by pass
+     - 5,917 s; 15,054, 1,423, 776, 12, 0
+     - 2,628 s; 12,176, 2,088, 1,709, 4, 0, 64, 8, 11, 0
+   * - Setup, hold fast before the ECO (flow)
+     - +38.4 ps, -1.0 ps
+     - -0.027 ns, +0.014 ns
+   * - ECO
+     - 1 hold buffer (BUFx2), 2 nets routed again, 2,073 s
+     - 2 cells resized, 3 nets routed again, 828 s
+   * - Setup, hold fast after the ECO (flow)
+     - +38.4 ps, +3.3 ps
+     - +0.030 ns, +0.014 ns
+
+Sign-off's verdict was FAIL on both levels, each on one class.
+
+- ASAP7 failed ``electrical``: 55 pins over the 0.32 ns slew limit at SS (53
+  at TT, 56 at FF), all loads of one net in lane 5, worst 0.373 ns. The net
+  is ``net2559``, driven by ``place2560``, a BUFx10 that placement repair put
+  on ``upd_spare[5]`` and that drives 100 loads spread over 35 um. The flow
+  read 0.394 ns on it after the ECO but did not act on it, because the ECO
+  repaired only setup and hold. Upsizing the driver to BUFx12f, BUFx16f and
+  BUFx24 reads 0.389, 0.385 and 0.382 ns, because the wire sets the slew.
+  Every other check passed, DRC with no class beyond a stock block's and
+  IR drop at 1.80% (VSS).
+- IHP failed ``routing`` and ``drc`` on one Metal5 spacing error between the
+  net that the ECO's router rewrote and a clock tree net (see ``ECO stage on
+  the routed database``). Every other check passed: setup +0.031 ns, hold
+  +0.014 ns at the fast corner, IR drop 1.87%, LVS clean.
+
+Our own checks passed on both final layouts. The fixes (the tree held as
+fixed shapes while the ECO routes, and slew repair by load splitting in the
+ECO) went into the ECO stage, and run release-6 continued from there.
+
+Both kits: release-6
+--------------------
+
+Run release-6 was ``make signoff RECORD=1`` in release-5's clone and build
+folder, brought to commit 6b8a338. The stages up to detailed routing had the
+same inputs, so they were up to date, and each kit ran again from the ECO
+stage, which now held the clock tree as fixed shapes at its rule's width and
+split the loads of nets over the slew limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ASAP7
+     - IHP SG13G2
+   * - Pins over the slew limit before the ECO (flow)
+     - 56
+     - 0
+   * - ECO
+     - 1 hold buffer, 1 slew buffer (BUFx3 at the centroid of the 55 far
+       loads of ``net2559``), 4 nets routed again, 7 rewritten, 1,954 s
+     - 2 cells resized, 3 nets routed again, 15 rewritten, 702 s
+   * - Setup, hold fast, slew after the ECO (flow)
+     - +38.4 ps, +3.3 ps, 0 pins over
+     - +0.031 ns, +0.014 ns, 0 pins over
+
+IHP passed sign-off: SIGNOFF PASS with 28 checks passed, and frozen, macros,
+rebuilt, levels, faults and record (written, not compared) not applicable.
+Setup was +0.031 ns at the slow corner, hold +0.014 ns at the fast corner,
+routing and DRC clean over 862 rules, LVS clean over 184,797 instances, IR
+drop 1.87%. Our own checks passed.
+
+ASAP7 passed the slew check (``electrical``), slack, IR drop, LVS and every
+other check that had finished, and failed ``routing`` with two corner
+spacing errors on M4::
+
+   fail rules/Corner_Spacing/M4: 2 in .../routing/violations.txt: clknet_0_g_lane[6].u_lane/offset_clk and
+        g_lane[7].u_lane/_0074_ at 20.343 89.748 um, delaynet_7_clk and u_shuffle/_1980_ at 69.590 68.196 um
+
+Both other nets are among the seven that the ECO's router rewrote, and both
+tree nets carry the ASAP7 tree rule, which doubles the spacing but not the
+width. Held as special nets, the tree's shapes were not checked for corner
+spacing by the router or by its check, which reported 36 markers and none on
+a rewritten net. The ASAP7 tree is drawn at the width that the router reads,
+so it needs no shapes. In release-5, with the rule taken off while routing,
+ASAP7's routing and DRC passed. The ECO stage now holds a tree net as shapes
+only where its rule widens the wires, and the ASAP7 signoff run of release-6
+was stopped after the routing check to start release-7. Its DRC, gate-level
+simulation, timing constraint and mutant checks had not finished.
+
+Both kits: release-7
+--------------------
+
+Run release-7 was ``make signoff RECORD=1`` and then ``make handoff`` in the
+same clone and build folder, brought to commit f1cb0f3. Each kit ran again
+from the ECO stage. On IHP the stage did what it did in release-6 and gave
+the same database. On ASAP7 the tree rule came off while the router ran, and
+the router rewrote two nets besides the four it routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ASAP7
+     - IHP SG13G2
+   * - Verdict
+     - SIGNOFF PASS, 27 checks passed
+     - SIGNOFF PASS, 28 checks passed
+   * - Setup WNS func, slow / typical / fast
+     - +38.4 / +182.9 / +249.9 ps
+     - +0.031 / +1.222 / +1.884 ns
+   * - Hold WNS func, slow / typical / fast
+     - +13.8 / +10.3 / +3.3 ps
+     - +0.172 / +0.075 / +0.014 ns
+   * - Setup WNS shift, slow / typical / fast
+     - +5.154 / +5.350 / +5.455 ns
+     - +17.94 / +20.23 / +21.57 ns
+   * - Hold WNS shift, slow / typical / fast
+     - +13.8 / +10.3 / +3.3 ps
+     - +0.172 / +0.075 / +0.014 ns
+   * - Port register skew at the slow corner, clock slew at typical
+     - 12.6 ps, 25.0 ps
+     - 103 ps, 81.8 ps
+   * - Pins over the slew, capacitance and fanout limits
+     - 0 (worst slew 0.309 ns at FF against 0.32 ns)
+     - 0
+   * - Static IR drop, VDD / VSS
+     - 1.48% / 1.80% (12.6 mV)
+     - 1.87% / 1.87% (22.4 mV)
+   * - DRC, LVS
+     - no class beyond a stock block's (14,424 markers in the stock classes); 0 shorts, 0 of 60,369 nets open
+     - 0 over 862 rules; 184,797 instances, 0 opens, 0 shorts
+   * - Power, typical corner, workload
+     - 40.4 mW
+     - 153.4 mW
+   * - Placed cells, cell area, utilization (our script)
+     - 60,187, 8,383 um2, 50.9%
+     - 67,815, 1.084 mm2, 49.6%
+   * - SLVT share
+     - 26.0%
+     - not applicable
+
+Both levels gave SIGNOFF PASS. Frozen, macros, rebuilt, levels, faults and
+record (written, not compared) were not applicable, and antenna on ASAP7,
+whose kit has no antenna rules. Our own checks passed on both final layouts:
+the scan flush of all 16 chains, the four-state reset simulation of the RTL
+and of the final netlist, the SLVT share (15,652 of 60,187 cells), TopMetal2
+and TM2.bR on IHP (no shape), the 12-cycle latency and the floorplan.
+``make signoff`` ended with exit code 0 at 15:27 after 59 minutes, and
+``make handoff`` with exit code 0 two minutes later: the hand-off test passed
+on both kits (see the integration notes). After the slew repair the
+worst pin is ``g_lane[0].u_lane/_1988_/B`` at 0.309 ns at the fast corner,
+11 ps under the limit.
+
+The worst setup and hold paths of each kit, as sign-off reported them, are
+in ``asap7_worst_paths.txt`` and ``sg13g2_worst_paths.txt``. The placed cells
+by unit are in ``asap7_units.png`` and ``sg13g2_units.png``.

@@ -260,6 +260,46 @@ before detailed routing. Area is the cell area of the placed design.
      - none beyond stock classes
      - 8,752 um2, 65,217 cells
      - `Make signoff runs <release_runs.rst>`_
+   * - release-5
+     - ASAP7
+     - make signoff, FAIL (slew)
+     - +38.4 ps (signoff, func, SS)
+     - 0
+     - +3.3 ps (FF)
+     - 0
+     - none beyond stock classes
+     - 8,383 um2, 60,186 cells
+     - `Make signoff runs <release_runs.rst>`_
+   * - release-5
+     - IHP
+     - make signoff, FAIL (one Metal5 spacing)
+     - +0.031 ns (signoff, func, slow)
+     - 0
+     - +0.014 ns (fast)
+     - 0
+     - 2 (M5.b, M5.e at one place)
+     - 1.084 mm2, 67,815 cells
+     - `Make signoff runs <release_runs.rst>`_
+   * - release-6
+     - ASAP7
+     - make signoff from the ECO, stopped after routing FAIL
+     - +38.4 ps (flow, func, SS); signoff's slack check passed
+     - 0
+     - +3.3 ps (FF, flow)
+     - 0
+     - 2 router rule errors (Corner_Spacing M4); deck not finished
+     - 8,383 um2, 60,187 cells
+     - `Make signoff runs <release_runs.rst>`_
+   * - release-6
+     - IHP
+     - make signoff from the ECO, SIGNOFF PASS
+     - +0.031 ns (signoff, func, slow)
+     - 0
+     - +0.014 ns (fast)
+     - 0
+     - 0
+     - 1.084 mm2, 67,815 cells
+     - `Make signoff runs <release_runs.rst>`_
 
 "Not kept" marks a figure that the run printed but that was not saved before
 the next run replaced its reports. The placed pictures of place-repair

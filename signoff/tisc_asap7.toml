@@ -89,3 +89,32 @@ reason = "read-hold register, held still until the next request and taken by the
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
 reason = "every register is a 32-bit word, so the two low address bits are not decoded, and the interface ignores the protection type"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "handoff/asap7/tisc_asap7.lef"
+built = "build/handoff/asap7/tisc_asap7.lef"
+
+[[rebuilt]]
+committed = "handoff/asap7/tisc_asap7_overlap.lef"
+built = "build/handoff/asap7/tisc_asap7_overlap.lef"
+
+[[rebuilt]]
+committed = "handoff/asap7/tisc_asap7_SS.lib"
+built = "build/handoff/asap7/tisc_asap7_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/asap7/tisc_asap7_TT.lib"
+built = "build/handoff/asap7/tisc_asap7_TT.lib"
+
+[[rebuilt]]
+committed = "handoff/asap7/tisc_asap7_FF.lib"
+built = "build/handoff/asap7/tisc_asap7_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/asap7/tisc_asap7_func.sdc"
+built = "build/handoff/asap7/tisc_asap7_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/asap7/tisc_asap7_shift.sdc"
+built = "build/handoff/asap7/tisc_asap7_shift.sdc"

@@ -89,3 +89,28 @@ reason = "read-hold register, held still until the next request and taken by the
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
 reason = "every register is a 32-bit word, so the two low address bits are not decoded, and the interface ignores the protection type"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "handoff/sg13g2/tisc_sg13g2.lef"
+built = "build/handoff/sg13g2/tisc_sg13g2.lef"
+
+[[rebuilt]]
+committed = "handoff/sg13g2/tisc_sg13g2_slow_1p08V_125C.lib"
+built = "build/handoff/sg13g2/tisc_sg13g2_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "handoff/sg13g2/tisc_sg13g2_typ_1p20V_25C.lib"
+built = "build/handoff/sg13g2/tisc_sg13g2_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "handoff/sg13g2/tisc_sg13g2_fast_1p32V_m40C.lib"
+built = "build/handoff/sg13g2/tisc_sg13g2_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "handoff/sg13g2/tisc_sg13g2_func.sdc"
+built = "build/handoff/sg13g2/tisc_sg13g2_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/sg13g2/tisc_sg13g2_shift.sdc"
+built = "build/handoff/sg13g2/tisc_sg13g2_shift.sdc"
