@@ -425,3 +425,31 @@ worst pin is ``g_lane[0].u_lane/_1988_/B`` at 0.309 ns at the fast corner,
 The worst setup and hold paths of each kit, as sign-off reported them, are
 in ``asap7_worst_paths.txt`` and ``sg13g2_worst_paths.txt``. The placed cells
 by unit are in ``asap7_units.png`` and ``sg13g2_units.png``.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ecddbde, which adds to f1cb0f3 the hand-off views that
+release-7 built, their ``[[rebuilt]]`` entries and the records. In the clone
+of release-7, brought to ecddbde, ``signoff run --release`` ran on both
+levels against release-7's databases and views, each with its own output
+folder and four threads, side by side. It took about 20 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Not applicable
+   * - ``tisc_asap7``
+     - SIGNOFF PASS, 29 checks passed, rebuilt (7 views), record (19
+       figures within 2% of ``signoff.csv``) and lock among them
+     - frozen, macros, antenna (the kit has no antenna rules), levels, faults
+   * - ``tisc_sg13g2``
+     - SIGNOFF PASS, 30 checks passed, rebuilt (6 views), record (19
+       figures) and lock among them
+     - frozen, macros, levels, faults
+
+A ``make signoff`` and ``make handoff`` from a clean clone with an empty build
+folder at ecddbde has not been run. The stages before the ECO come from
+release-5's clean run at 3ddae6c, whose stage inputs are the same.
