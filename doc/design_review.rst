@@ -150,7 +150,7 @@ Findings
      - ``scripts/handoff_test.tcl`` in ``make handoff``, which reads the
        stock technology LEF, the supplement and the abstract in OpenROAD and
        finds the notch open on OVERLAP and on every layer at the frozen
-       coordinates (passes on both kits in run release-7), and
+       coordinates (passes on both kits in run release-8), and
        ``make handoff-bad``, in which it refuses an abstract without the
        notch
    * - S1

@@ -426,6 +426,86 @@ The worst setup and hold paths of each kit, as sign-off reported them, are
 in ``asap7_worst_paths.txt`` and ``sg13g2_worst_paths.txt``. The placed cells
 by unit are in ``asap7_units.png`` and ``sg13g2_units.png``.
 
+Run release-8
+-------------
+
+Run release-8 was ``make signoff RECORD=1`` and then ``make handoff`` from a
+clean clone of commit 3603e3e with an empty build folder, both kits side by
+side at four threads each on 15 cores. Commit 3603e3e differs from ecddbde
+(release 1.0) only in the README and the records under ``runs/``, so every
+stage input, the constraints, the signoff configurations and the committed
+hand-off views are those of the release. Every stage ran, from synthesis to
+GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ASAP7
+     - IHP SG13G2
+   * - Verdict
+     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS, 29 checks passed
+   * - Setup WNS func, slow / typical / fast
+     - +38.4 / +182.9 / +249.9 ps
+     - +0.031 / +1.222 / +1.884 ns
+   * - Hold WNS func, slow / typical / fast
+     - +13.8 / +10.3 / +3.3 ps
+     - +0.172 / +0.075 / +0.014 ns
+   * - Setup WNS shift, slow / typical / fast
+     - +5.154 / +5.350 / +5.455 ns
+     - +17.94 / +20.23 / +21.57 ns
+   * - Hold WNS shift, slow / typical / fast
+     - +13.8 / +10.3 / +3.3 ps
+     - +0.172 / +0.075 / +0.014 ns
+   * - Port register skew at the slow corner, clock slew at typical
+     - 12.6 ps, 25.0 ps
+     - 103 ps, 81.8 ps
+   * - Pins over the slew, capacitance and fanout limits
+     - 0 (worst slew 0.309 ns at FF against 0.32 ns)
+     - 0
+   * - Static IR drop, VDD / VSS
+     - 1.48% / 1.80% (12.6 mV)
+     - 1.87% / 1.87% (22.4 mV)
+   * - DRC, LVS
+     - no class beyond a stock block's; 0 shorts, 0 of 60,369 nets open
+     - 0 over 862 rules; 184,797 instances, 0 opens, 0 shorts
+   * - Power, typical corner, workload
+     - 40.4 mW
+     - 153.4 mW
+   * - Placed cells, cell area, utilization (our script)
+     - 60,187, 8,383 um2, 50.9%
+     - 67,815, 1.084 mm2, 49.6%
+   * - SLVT share
+     - 26.0%
+     - not applicable
+   * - ECO stage
+     - 1 hold buffer (FF hold -1.0 ps before), 1 slew buffer (56 pins over
+       before), 4 nets routed again, 0 router violations
+     - 2 cells resized (setup -0.027 ns before), 3 nets routed again,
+       0 router violations
+
+Both levels gave SIGNOFF PASS, with rebuilt among the passed checks (7 and 6
+views equal to the committed ones). Frozen, macros, levels, faults and record
+(written, not compared) were not applicable, and antenna on ASAP7, whose kit
+has no antenna rules. The surviving control mutant 94 is reported as a note
+of the mutants check on both levels. Our own checks passed on both final
+layouts: the scan flush of all 16 chains, the four-state reset simulation of
+the RTL and of the final netlist, the SLVT share (15,652 of 60,187 cells),
+TopMetal2 and TM2.bR on IHP (no shape), the 12-cycle latency and the
+floorplan. The hand-off test passed on both kits at every corner, with the
+differences listed in the integration notes.
+
+``make signoff`` started at 16:44 and ended with exit code 0 after 2 hours
+47 minutes, and ``make handoff`` with exit code 0 two minutes later. IHP
+reached GDS after 64 minutes (41 in detailed routing, 13 in the ECO) and its
+signoff run took 31 minutes. ASAP7 reached GDS after 2 hours 19 minutes (86
+minutes in detailed routing, 33 in the ECO) and its signoff run took 18
+minutes. Run with ``RECORD=1``, sign-off wrote ``runs/signoff.csv`` again,
+and it came out unchanged. Every figure above, the databases' pictures, the
+clock arrivals and the hand-off test's differences equal those of release-7,
+so the flow repeats exactly at four threads.
+
 Release 1.0
 -----------
 
@@ -450,6 +530,23 @@ folder and four threads, side by side. It took about 20 minutes.
        figures) and lock among them
      - frozen, macros, levels, faults
 
-A ``make signoff`` and ``make handoff`` from a clean clone with an empty build
-folder at ecddbde has not been run. The stages before the ECO come from
-release-5's clean run at 3ddae6c, whose stage inputs are the same.
+Run release-8 then built the release from a clean clone with an empty build
+folder, at 3603e3e, whose design, flow, constraints, signoff configurations
+and hand-off views are those of ecddbde. In its clone, brought to ecddbde,
+``signoff run --release`` ran again on both levels against release-8's
+databases and views, in the same way, and took about 15 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Not applicable
+   * - ``tisc_asap7``
+     - SIGNOFF PASS, 29 checks passed, rebuilt (7 views), record (19
+       figures) and lock among them
+     - frozen, macros, antenna (the kit has no antenna rules), levels, faults
+   * - ``tisc_sg13g2``
+     - SIGNOFF PASS, 30 checks passed, rebuilt (6 views), record (19
+       figures) and lock among them
+     - frozen, macros, levels, faults
