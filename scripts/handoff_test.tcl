@@ -1,5 +1,6 @@
 source $::env(TISC_ROOT)/flow/scripts/common.tcl
 source $::env(TISC_ROOT)/flow/scripts/handoff_corners.tcl
+source $::env(TISC_ROOT)/flow/scripts/handoff_boundary.tcl
 set level tisc_$kit
 set views $::env(HANDOFF_DIR)
 set side $::env(SIDE)
@@ -19,76 +20,35 @@ lassign [dict get {
   sg13g2 {1598.880 1519.560 532.800 378.000 TopMetal1}
 } $kit] die_width die_height notch_x notch_y grid_layer
 
-# HAND-OFF SDC FIGURES
-set file [open $views/${level}_func.sdc]
-set sdc [read $file]
-close $file
-set periods {}
-foreach {match name period} [regexp -all -inline -line {^create_clock -name (\S+) -period (\S+) } $sdc] {
-  dict set periods $name $period
+# TEST POINTS
+# The first and last point of every range, the typical point that the hand-off SDC states, and
+# one point halfway between two table points. Data slew and load move together.
+set clock_slews $::env(MODEL_CLOCK_SLEWS)
+set data_slews $::env(MODEL_DATA_SLEWS)
+set loads $::env(MODEL_LOADS)
+set middle [expr {[llength $data_slews] / 2}]
+proc halfway {points index} {
+  return [expr {([lindex $points [expr {$index - 1}]] + [lindex $points $index]) / 2.0}]
 }
-if {[dict size $periods] != 2 || ![regexp -line {^set_load (\S+) \[all_outputs\]$} $sdc -> output_load]} {
-  error "${level}_func.sdc gives no clocks or output load that the test can read"
-}
+set test_points [list \
+  [list first [lindex $clock_slews 0] [lindex $data_slews 0] [lindex $loads 0]] \
+  [list typical {*}$::env(MODEL_TYPICAL)] \
+  [list halfway [halfway $clock_slews 1] [halfway $data_slews $middle] [halfway $loads $middle]] \
+  [list last [lindex $clock_slews end] [lindex $data_slews end] [lindex $loads end]]]
 
-# BOUNDARY CONSTRAINTS
-# Both sides get the same: every port at 0 against its own clock, the hand-off SDC's case
-# analysis and hold exceptions, and no derate, uncertainty or driving cell. The crossings are cut,
-# since they are no boundary paths. The resets are timed as clocked inputs, because the model's
-# recovery arcs already hold the clock's insertion, which set_max_delay -ignore_clock_latency
-# would then count wrongly.
-proc port_clock {name} {
-  if {[regexp {^(apb_|scan_(in|out)\[1[45]\])} $name]} {
-    return apb_clk
-  }
-  return clk
-}
-
-proc boundary_constraints {} {
-  dict for {name period} $::periods {
-    create_clock -name $name -period $period [get_ports $name]
-  }
-  set_propagated_clock [all_clocks]
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  foreach port [concat [all_inputs] [all_outputs]] {
-    set name [get_full_name $port]
-    if {$name in {clk apb_clk scan_en test_mode}} {
-      continue
-    }
-    if {[sta::port_direction $port] eq "input"} {
-      set_input_delay 0 -clock [port_clock $name] $port
-    } else {
-      set_output_delay 0 -clock [port_clock $name] $port
-    }
-  }
-  set_load $::output_load [all_outputs]
-  set_false_path -hold -from [get_ports rst_n]
-  set_false_path -hold -from [get_ports apb_rst_n]
-  set_false_path -from [get_clocks clk] -to [get_clocks apb_clk]
-  set_false_path -from [get_clocks apb_clk] -to [get_clocks clk]
-  sta::set_recovery_removal_checks_enabled 1
-}
-
-# Worst slack through each data port, setup and hold, in the session's time unit.
-proc port_slacks {} {
+# Slacks of every pass at every test point, keyed {POINT PASS PORT CHECK EDGE}.
+proc test_slacks {mode pairs} {
   set slacks {}
-  foreach port [concat [all_inputs] [all_outputs]] {
-    set name [get_full_name $port]
-    if {$name in {clk apb_clk scan_en test_mode}} {
-      continue
-    }
-    dict set ::directions $name [sta::port_direction $port]
-    foreach {check property} {setup slack_max hold slack_min} {
-      set slack [get_property $port $property]
-      # An input that reaches no register reads 0 rather than no slack.
-      if {$slack == 0.0 && [llength [find_timing_paths -from $port -path_delay [string range $property 6 end]]] == 0} {
-        set slack none
+  foreach pass [mode_passes $mode $pairs] {
+    apply_pass $mode $pass
+    foreach point $::test_points {
+      lassign $point name clock_slew data_slew load
+      set_point $mode $clock_slew $data_slew $load
+      dict for {key slack} [pass_slacks $mode $pass] {
+        dict set slacks [list $name {*}$key] $slack
       }
-      if {![string is double -strict $slack] || abs($slack) > 1e20} {
-        set slack none
-      }
-      dict set slacks [list $name $check] $slack
     }
+    restore_pass $mode $pass
   }
   return $slacks
 }
@@ -304,97 +264,130 @@ if {$side eq "notch"} {
   }
 } elseif {$side eq "flat"} {
   set corner $::env(CORNER)
+  set mode $::env(MODE)
   read_corner_libraries [list $corner]
   read_db $::env(HANDOFF_DB)
-
-  # The SPEF is read after set_load, which it would otherwise leave out of the delays.
-  boundary_constraints
+  boundary_constraints $mode [mode_periods $views/${level}_$mode.sdc]
   read_spef $views/${level}_$corner.spef
-  set file [open $build/flat_$corner.txt w]
-  dict for {key slack} [port_slacks] {
-    puts $file "[join $key] $slack"
+  set slacks [test_slacks $mode [through_pairs $mode]]
+  set file [open $build/flat_${corner}_$mode.txt w]
+  dict for {key slack} $slacks {
+    puts $file [list $key $slack]
   }
   close $file
-  puts "flat: [dict size [port_slacks]] port figures at $corner"
+  puts "flat: [dict size $slacks] boundary figures at $corner in $mode mode"
 } elseif {$side eq "abstract"} {
   set corner $::env(CORNER)
-  set model [expr {[info exists ::env(MODEL)] ? $::env(MODEL) : "$views/${level}_$corner.lib"}]
-  read_liberty $model
+  set mode $::env(MODE)
+  set late [expr {[info exists ::env(MODEL_LATE)] ? $::env(MODEL_LATE) : "$views/${level}_${corner}_${mode}_late.lib"}]
+  set early [expr {[info exists ::env(MODEL_EARLY)] ? $::env(MODEL_EARLY) : "$views/${level}_${corner}_${mode}_early.lib"}]
+  set label "$corner $mode"
+
+  # STATED BOUND AND PIN RULES
+  set bounds {}
+  foreach {side_name file_name} [list late $late early $early] {
+    set file [open $file_name]
+    set text [read $file]
+    close $file
+    if {![regexp {pessimism at table points and midpoints at most ([0-9]+\.[0-9]+)} $text -> bound]} {
+      error "$file_name states no pessimism bound"
+    }
+    lappend bounds $bound
+    set pins [regexp -all -inline {pin\("[^"]+"\) \{\n      direction : input;} $text]
+    set rules [regexp -all -inline [format {max_transition : %s;} [lindex $data_slews end]] $text]
+    if {[llength $rules] != [llength $pins] - 2} {
+      fail "$label: $side_name library has [llength $rules] max_transition rules of [lindex $data_slews end] on [expr {[llength $pins] - 2}] data inputs"
+    }
+    set outputs [regexp -all -inline {pin\("[^"]+"\) \{\n      direction : output;} $text]
+    set limits [regexp -all -inline {max_capacitance : [0-9.]+;} $text]
+    if {[llength $limits] != [llength $outputs]} {
+      fail "$label: $side_name library has [llength $limits] max_capacitance rules on [llength $outputs] outputs"
+    }
+  }
+  set bound [tcl::mathfunc::max {*}$bounds]
+
+  read_liberty -max $late
+  read_liberty -min $early
   build_top
-  boundary_constraints
+  boundary_constraints $mode [mode_periods $views/${level}_$mode.sdc]
 
   # COMPARISON
-  # Input checks and the launch to each output are compared within the tolerance. The model
-  # keeps one clock-to-output delay, the late one, for hold too, so the hold side of the
-  # outputs is reported and not judged. The output arcs move each port net's own capacitance
-  # from its driver into the table over the load, which the curvature of the driver's delay
-  # turns into up to 2.0 ps (ASAP7) and 6.5 ps (IHP) at the slow corner, so the tolerance is
-  # 5 ps and 10 ps.
-  set tolerance [dict get {asap7 5.0 sg13g2 0.010} $kit]
+  # Optimism is the model's slack above the flat block's, pessimism the amount below it.
   set unit [sta::unit_scale_abbreviation time]s
-  set file [open $build/flat_$corner.txt]
+  set file [open $build/flat_${corner}_$mode.txt]
   set flat {}
   foreach line [split [string trim [read $file]] "\n"] {
-    if {![regexp {^(\S+) (setup|hold) (\S+)$} $line -> port check slack]} {
-      error "flat_$corner.txt: line not understood: $line"
+    if {[llength $line] != 2 || [llength [lindex $line 0]] != 5} {
+      error "flat_${corner}_$mode.txt: line not understood: $line"
     }
-    dict set flat [list $port $check] $slack
+    dict set flat {*}$line
   }
   close $file
-  set directions {}
-  set model_slacks [port_slacks]
+  # The model is timed through the flat block's port-to-port pairs, so that a missing arc shows.
+  set pairs {}
+  dict for {key slack} $flat {
+    lassign [lindex $key 1] kind input output
+    if {$kind eq "pair"} {
+      lappend pairs [list $input $output]
+    }
+  }
+  set model_slacks [test_slacks $mode [lsort -unique $pairs]]
   set compared 0
-  set largest 0.0
-  set largest_at ""
-  set output_hold 0.0
-  set largest_input 0.0
+  set optimism 0.0
+  set optimism_at ""
+  set pessimism 0.0
+  set pessimism_at ""
   dict for {key flat_slack} $flat {
-    lassign $key port check
+    set where [join [lrange $key 1 end]]
+    set port [lindex $key end-2]
+    set check [lindex $key end-1]
     if {![dict exists $model_slacks $key]} {
-      fail "$corner: the model has no port $port"
+      fail "$label: the model has no figure for $where"
       continue
     }
     set model_slack [dict get $model_slacks $key]
-    set output [expr {[dict get $directions $port] eq "output"}]
     if {$flat_slack eq "none" && $model_slack eq "none"} {
       continue
     }
     if {$model_slack eq "none"} {
-      fail "$corner: $port $check has no path through the model, flat slack $flat_slack $unit"
+      fail "$label: $port $check has no path through the model ($where), flat slack $flat_slack $unit"
       continue
     }
     if {$flat_slack eq "none"} {
-      fail "$corner: $port $check has a path through the model only, slack $model_slack $unit"
-      continue
-    }
-    set difference [expr {$model_slack - $flat_slack}]
-    if {$output && $check eq "hold"} {
-      set output_hold [expr {max($output_hold, $difference)}]
+      fail "$label: $port $check has a path through the model only ($where), slack $model_slack $unit"
       continue
     }
     incr compared
-    if {!$output} {
-      set largest_input [expr {max($largest_input, abs($difference))}]
+    set difference [expr {$model_slack - $flat_slack}]
+    if {$difference > $optimism} {
+      set optimism $difference
+      set optimism_at "$where at point [lindex $key 0]"
     }
-    if {abs($difference) > abs($largest)} {
-      set largest $difference
-      set largest_at "$port $check"
+    if {-$difference > $pessimism} {
+      set pessimism [expr {-$difference}]
+      set pessimism_at "$where at point [lindex $key 0]"
     }
-    if {abs($difference) > $tolerance} {
-      fail [format "%s: %s %s slack %.4f %s through the model, %.4f flat, off by more than %s" \
-        $corner $port $check $model_slack $unit $flat_slack $tolerance]
+    if {$difference > 0} {
+      fail [format "%s: %s %s slack %.5f %s through the model, %.5f flat, optimistic by %.5f (%s at point %s)" \
+        $label $port $check $model_slack $unit $flat_slack $difference $where [lindex $key 0]]
+    } elseif {-$difference > $bound} {
+      fail [format "%s: %s %s slack %.5f %s through the model, %.5f flat, pessimistic by %.5f, above the bound %s (%s at point %s)" \
+        $label $port $check $model_slack $unit $flat_slack [expr {-$difference}] $bound $where [lindex $key 0]]
+    }
+  }
+  foreach key [dict keys $model_slacks] {
+    if {![dict exists $flat $key] && [dict get $model_slacks $key] ne "none"} {
+      fail "$label: the model has a figure that the flat block lacks: [join $key]"
     }
   }
   if {$compared == 0} {
-    fail "$corner: no boundary path was compared"
+    fail "$label: no boundary path was compared"
   }
-  puts [format "%s: %d boundary checks compared, largest difference %.4f %s (%s), tolerance %s %s" \
-    $corner $compared $largest $unit $largest_at $tolerance $unit]
-  puts [format "%s: largest difference at an input %.4f %s" $corner $largest_input $unit]
-  puts [format "%s: the model's hold at the outputs is at most %.4f %s above the flat block's" \
-    $corner $output_hold $unit]
+  puts [format "%s: %d boundary checks at %d points, largest optimism %.5f %s%s, largest pessimism %.5f %s%s, bound %s %s" \
+    $label $compared [llength $test_points] $optimism $unit [expr {$optimism_at eq "" ? "" : " ($optimism_at)"}] \
+    $pessimism $unit [expr {$pessimism_at eq "" ? "" : " ($pessimism_at)"}] $bound $unit]
   if {$failures == 0} {
-    puts "PASS $corner: the model times every boundary path as the flat block does"
+    puts "PASS $label: the models are nowhere optimistic and within their bound at every boundary check"
   }
 } else {
   error "SIDE must be notch, flat or abstract, not $side"

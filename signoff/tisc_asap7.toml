@@ -100,16 +100,12 @@ committed = "handoff/asap7/tisc_asap7_overlap.lef"
 built = "build/handoff/asap7/tisc_asap7_overlap.lef"
 
 [[rebuilt]]
-committed = "handoff/asap7/tisc_asap7_SS.lib"
-built = "build/handoff/asap7/tisc_asap7_SS.lib"
+committed = "handoff/asap7/tisc_asap7_*_late.lib"
+built = "build/handoff/asap7/tisc_asap7_*_late.lib"
 
 [[rebuilt]]
-committed = "handoff/asap7/tisc_asap7_TT.lib"
-built = "build/handoff/asap7/tisc_asap7_TT.lib"
-
-[[rebuilt]]
-committed = "handoff/asap7/tisc_asap7_FF.lib"
-built = "build/handoff/asap7/tisc_asap7_FF.lib"
+committed = "handoff/asap7/tisc_asap7_*_early.lib"
+built = "build/handoff/asap7/tisc_asap7_*_early.lib"
 
 [[rebuilt]]
 committed = "handoff/asap7/tisc_asap7_func.sdc"

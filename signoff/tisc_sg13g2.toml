@@ -96,16 +96,12 @@ committed = "handoff/sg13g2/tisc_sg13g2.lef"
 built = "build/handoff/sg13g2/tisc_sg13g2.lef"
 
 [[rebuilt]]
-committed = "handoff/sg13g2/tisc_sg13g2_slow_1p08V_125C.lib"
-built = "build/handoff/sg13g2/tisc_sg13g2_slow_1p08V_125C.lib"
+committed = "handoff/sg13g2/tisc_sg13g2_*_late.lib"
+built = "build/handoff/sg13g2/tisc_sg13g2_*_late.lib"
 
 [[rebuilt]]
-committed = "handoff/sg13g2/tisc_sg13g2_typ_1p20V_25C.lib"
-built = "build/handoff/sg13g2/tisc_sg13g2_typ_1p20V_25C.lib"
-
-[[rebuilt]]
-committed = "handoff/sg13g2/tisc_sg13g2_fast_1p32V_m40C.lib"
-built = "build/handoff/sg13g2/tisc_sg13g2_fast_1p32V_m40C.lib"
+committed = "handoff/sg13g2/tisc_sg13g2_*_early.lib"
+built = "build/handoff/sg13g2/tisc_sg13g2_*_early.lib"
 
 [[rebuilt]]
 committed = "handoff/sg13g2/tisc_sg13g2_func.sdc"

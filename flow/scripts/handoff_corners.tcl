@@ -25,6 +25,7 @@ proc read_corner_libraries {corners} {
       if {![file exists $lib]} {
         error "no Liberty $lib for corner $corner"
       }
+      set lib [gate_copy $lib]
       if {[llength $corners] > 1} {
         read_liberty -corner $corner $lib
       } else {
@@ -32,4 +33,28 @@ proc read_corner_libraries {corners} {
       }
     }
   }
+}
+
+# ASAP7's ICG passes its clock only when ENA + !ENA * SE, and OpenSTA reads that condition as
+# false once SE is held at 1, so every register behind a gate is left unclocked in shift mode.
+# The gates are read from a run-time copy of the library without the condition, as sign-off
+# reads them.
+proc gate_copy {lib} {
+  if {![string match *asap7sc7p5t_SEQ_* $lib]} {
+    return $lib
+  }
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set count [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} $text {} text]
+  if {$count == 0} {
+    error "$lib has no clock gate condition to remove"
+  }
+  file mkdir $::build/liberty
+  set copy $::build/liberty/[file tail $lib]
+  set file [open $copy.[pid] w]
+  puts -nonewline $file $text
+  close $file
+  file rename -force $copy.[pid] $copy
+  return $copy
 }

@@ -11,6 +11,8 @@ parser.add_argument("sdc")
 parser.add_argument("references", help="lines 'reference CLOCK PIN' from handoff_views.tcl")
 parser.add_argument("output")
 parser.add_argument("--units", required=True, help="time and capacitance unit, as 'ps fF'")
+parser.add_argument("--typical", required=True,
+                    help="the models' typical point: clock transition, data transition and load")
 arguments = parser.parse_args(sys.argv[1:])
 
 
@@ -64,6 +66,19 @@ def reference(match):
 
 
 text = re.sub(r"\[at_mean_arrival (\S+)\]", reference, text)
+
+# TYPICAL POINT
+# The models are tables over the input transition and the load. The hand-off SDC states their
+# typical point in place of the flow's driving cell, and its load must be that point's.
+clock_transition, data_transition, typical_load = arguments.typical.split()
+driver = re.search(r"^set_driving_cell .* \[all_inputs\]\n", text, re.M)
+if driver is None:
+    fail("no driving cell on all inputs to replace")
+text = (text[:driver.start()] + f"set_input_transition {data_transition} [all_inputs]\n"
+        f"set_input_transition {clock_transition} [get_ports {{clk apb_clk}}]\n" + text[driver.end():])
+load = re.search(r"^set_load (\S+) \[all_outputs\]$", text, re.M)
+if load is None or float(load.group(1)) != float(typical_load):
+    fail(f"its output load is not the models' typical {typical_load}")
 
 # UNITS
 time_unit, capacitance_unit = arguments.units.split()

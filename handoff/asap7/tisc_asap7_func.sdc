@@ -23,7 +23,8 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_input_transition 10 [all_inputs]
+set_input_transition 30 [get_ports {clk apb_clk}]
 set_load 10 [all_outputs]
 
 # PORT HOLD MARGIN

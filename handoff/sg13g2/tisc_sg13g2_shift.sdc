@@ -22,7 +22,8 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_input_transition 0.05 [all_inputs]
+set_input_transition 0.08 [get_ports {clk apb_clk}]
 set_load 0.020 [all_outputs]
 
 # CLOCK ARRIVALS
