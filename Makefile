@@ -195,6 +195,7 @@ endef
 .PHONY: checks-bad
 checks-bad: ci-place
 	@rm -rf $(BAD) && mkdir -p $(BAD)
+	@$(MAKE) --no-print-directory reset-random-bad
 	$(ODB_PYTHON) tests/cases/scan_flush_enable_cut.py $(BUILD)/sg13g2/3_4_detail.odb $(BAD)/enable_cut.odb
 	@$(call refused,$(ODB_PYTHON) scripts/scan_flush.py $(BAD)/enable_cut.odb $(BAD)/scan_flush --threads $(THREADS),scan_flush)
 	@grep "FAIL chain 5: " $(BAD)/scan_flush.log
@@ -247,6 +248,7 @@ signoff:
 
 # HAND-OFF
 include handoff.mk
+include reset.mk
 
 # CI
 # Sign-off's function checks on the sources, its early checks on each placed database,
@@ -263,6 +265,7 @@ ci-model:
 ci-function:
 	signoff run signoff/tisc_asap7.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_asap7
 	signoff run signoff/tisc_sg13g2.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_sg13g2
+	$(MAKE) --no-print-directory reset-random
 
 ci-early: ci-place
 	signoff run signoff/tisc_asap7.toml --early $(BUILD)/asap7/3_4_detail.odb --out $(CI_OUT)/early_asap7
@@ -292,6 +295,7 @@ help:
 	@echo "                  GDS of each kit (make signoff builds them too), the hand-off test, and the"
 	@echo "                  text views copied to handoff/KIT;"
 	@echo "                  handoff-bad runs the test's bad cases"
+	@echo "make reset-random reset tests from a random start; reset-random-bad runs their bad case"
 	@echo "make ci           the test command: model tests, sign-off function checks, ci-place, early checks,"
 	@echo "                  floorplan check"
 	@echo "SCAN=0            leaves scan replacement and stitching out, and the reports say so"

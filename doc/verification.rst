@@ -63,6 +63,16 @@ reply against the Transfers table of the interface specification. A write
 that waits across ``apb_rst_n`` is served afterwards onto the defaults. A
 write that met the reset before its first access edge must have no effect.
 
+With ``+random_start`` the bench leaves both resets high at time zero, so
+the design runs for 4 to 16 ``clk`` cycles on whatever state its flip-flops
+start in. The first power-up is then both resets at their minimum lengths,
+as ``reset_both`` applies them, and no output is judged on a side before its
+reset has fallen. The bench's own state is set at time zero. Either clock can
+be stopped by a run. A stopped clock stays low and starts again at the next
+rising edge of its own grid, and while ``clk`` is stopped the two cycles in
+which ``m_axis_tdata`` may still carry data after ``apb_rst_n`` are counted
+in edges only.
+
 Every run has a watchdog in ``clk`` cycles and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. Sign-off takes at most twelve runs, so ``+test=`` also takes
 names joined by commas, which run one after another in one simulation with
@@ -255,6 +265,62 @@ or sections of the two specifications.
        bit-exact on the way out.
      - the extreme-code rule of the estimator for offsets
 
+Runs from a random start
+------------------------
+
+The runs below are built with Verilator's random initialization
+(``--x-assign unique --x-initial unique``) and started with
+``+verilator+rand+reset+2 +verilator+seed+N +seed=N +random_start``, so every
+flip-flop, latch and synchronizer of the RTL starts from its own random value.
+The build also takes ``-fno-inline``, because with inlining Verilator starts
+a register that drives a slice of a wider port (the accumulators,
+``m_axis_tdata``) at zero. Each run prints how many bits of ``sel_phase``,
+``m_axis_tdata`` and ``apb_prdata`` are set at time zero, and none may be
+zero. Each test takes seeds 1 to 4 at the clocks of both kits (``clk``
+0.8888 ns and ``apb_clk`` 5 ns, ``clk`` 5.464 ns and ``apb_clk`` 20 ns).
+They are not in the sign-off lists.
+
+After the random power-up and after every reset of the first two runs, the
+bench checks the following.
+
+- An accumulator read set up in the first ``apb_clk`` cycle after the release.
+  After ``apb_rst_n`` it must end with ``apb_pslverr``, and the STATUS read
+  that follows must give 0x1. After ``rst_n`` alone it may end either way.
+- Every RW register, the thirteen OVERRIDE registers included, reads its reset
+  value after ``apb_rst_n`` and keeps its value after ``rst_n`` alone. An
+  unmapped address ends with ``apb_pslverr``.
+- STATUS reads 0x2 once the resend has ended, and all 26 accumulators read
+  back against the model. After both resets they must read 0x000800 and
+  0x008000 exactly.
+- The stream stays off after ``apb_rst_n`` until RUN is written again, and
+  returns without software action after ``rst_n`` alone.
+- The rules of every run hold throughout, from the fall of each reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``+test=reset_minimum``
+     - Traffic as in ``reset_clk``, then twice in turn a ``rst_n`` pulse, an
+       ``apb_rst_n`` pulse and both resets, each at its minimum length and
+       at a random point. Before the last two every register is written away
+       from its default, as in ``reset_apb_transfer``.
+     - As listed above, after 7 resets.
+   * - ``+test=reset_clock_stop``
+     - Traffic as above, then three times a ``rst_n`` pulse with ``apb_clk``
+       stopped from 2 to 10 ``clk`` cycles before the fall until 0 to 12
+       ``clk`` cycles after the release, and an ``apb_rst_n`` pulse with
+       ``clk`` stopped from 1 to 3 ``apb_clk`` periods before the fall until
+       0 to 4 periods after the release.
+     - As listed above, after 7 resets.
+   * - ``reset_clk``, ``reset_apb``, ``reset_both`` and
+       ``reset_apb_transfer``
+     - As in the sign-off lists, from the random power-up.
+     - As in the sign-off lists, and the list above after the power-up.
+
 Numbers used by the checks
 --------------------------
 
@@ -294,6 +360,9 @@ Numbers used by the checks
    * - settling delay before STATUS is trusted after a reset
      - 12 ``apb_clk`` cycles
      - CONFIGURED crosses two synchronizers
+   * - cycles run on the random state before the first resets
+     - 4 to 16 ``clk`` cycles
+     - enough for the flip-flops without reset to reach the outputs
 
 The ``apb_clk`` period is stretched by 0.07% so that the two clocks share no
 period.
@@ -315,37 +384,76 @@ choices. ``+debug`` shows every error, and with ``+debug_from=C
 +debug_to=C`` it lists the open models at each edge and why each dropped
 model disagreed.
 
+The runs from a random start have a target of their own::
+
+   make reset-random
+
+It builds the bench in ``build/reset/rtl`` (about 11 s on four threads), runs
+the six tests for seeds 1 to 4 on both kits' clocks, four at a time (48 runs,
+about 6 s), and prints one PASS line per run that passes, with the kit, seed
+and test, and one FAIL or MISS line for each kind of error. A run fails on any error, on a
+crash, a missing ``BENCH PASS``, a time-out of 120 s, a port with no bit set
+at time zero, or fewer checked resets than its test makes. ``RESET_SEEDS`` sets other
+seeds. A miss that waits for a design change is listed in ``tb/pending``
+with its test, kit and seed. It is printed on a MISS line in every run and
+does not fail the target, while any other problem of the same run does, and
+so does a listed run that passes.
+``make reset-random-bad`` builds a copy of the RTL whose OVERRIDE registers
+keep their skew values through reset, and requires the check to refuse it
+with ``read of 040 returned ...``.
+
 Reset clauses
 -------------
 
+Each clause of the reset requirement maps to the runs below. "Random" marks
+the runs from a random start, which are RTL simulations only.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 24 24 24
 
    * - Clause
      - ``rst_n``
      - ``apb_rst_n``
+     - both
    * - alone, in mid-traffic
-     - ``reset_clk``, four pulses
-     - ``reset_apb``, six pulses
+     - ``reset_clk``, four pulses. ``reset_minimum``, two (random).
+     - ``reset_apb``, six pulses. ``reset_minimum``, two (random).
+     - ``reset_both``. ``reset_minimum``, two (random).
    * - an access in the first ``apb_clk`` cycle after the reset ends
-     - ``reset_clk``, accumulator and CTRL reads
+     - ``reset_clk``, accumulator and CTRL reads. Every reset of
+       ``reset_minimum`` and ``reset_clock_stop`` (random).
      - ``reset_apb`` and ``reset_apb_transfer``, accumulator, STATUS and
-       CTRL reads
+       CTRL reads. Every reset of ``reset_minimum`` and
+       ``reset_clock_stop`` (random), with STATUS read exactly.
+     - ``reset_both``, and the random power-up of every random run
    * - at the minimum length of the interface specification
-     - every pulse of ``reset_clk`` is two ``clk`` cycles
-     - every pulse is two ``apb_clk`` cycles
-   * - in each cycle of a configuration transfer
-     - ``reset_clk``, each ``clk`` cycle
+     - every pulse, two ``clk`` cycles
+     - every pulse, two ``apb_clk`` cycles
+     - ``apb_rst_n`` two ``apb_clk`` cycles, ``rst_n`` until then and at
+       least two ``clk`` cycles
+   * - from a random start state
+     - not run alone, see below
+     - not run alone, see below
+     - the power-up of every random run, 48 runs
+   * - in each cycle of a transfer between clocks
+     - ``reset_clk``, each ``clk`` cycle of a configuration transfer and an
+       accumulator read, also from a random start
      - ``reset_apb``, each ``apb_clk`` cycle, and ``reset_apb_transfer``,
-       each ``clk`` cycle
-   * - in each cycle of an accumulator read, both directions
-     - ``reset_clk``, each ``clk`` cycle
-     - ``reset_apb``, each ``apb_clk`` cycle, and ``reset_apb_transfer``,
-       each ``clk`` cycle
-   * - both together
-     - ``reset_both``, each ``apb_clk`` cycle of a transfer and a read
-     - ``reset_both``
+       each ``clk`` cycle, also from a random start
+     - ``reset_both``, each ``apb_clk`` cycle, also from a random start
+   * - the other clock stopped
+     - ``reset_clock_stop``, three pulses with ``apb_clk`` stopped
+       (random)
+     - ``reset_clock_stop``, three pulses with ``clk`` stopped (random)
+     - not applicable
+
+A reset of one side alone is never applied straight to a random state of
+the other side. The interface specification describes a reset of one domain
+while the other runs configured, so from an unknown state both resets are
+the only start. A one-sided reset therefore meets random values only in the
+flip-flops without a reset (synchronizers, acknowledges, the read hold
+register and the data path) that have not been written since time zero.
 
 Faults found by these runs
 --------------------------
@@ -387,6 +495,18 @@ the IHP ``clk`` for the second row.
 After the fixes every run passes on both kits, both ``reset_apb_transfer``
 entries included.
 
+The runs from a random start found one fault, which is open and listed in
+``tb/pending``. After ``apb_rst_n`` alone the interface specification gives
+STATUS as 0x1 until the resend of the defaults has been acknowledged. The
+design reads 0x3 (BUSY and CONFIGURED), because CONFIGURED is the ``clk``
+side's flag, which only ``rst_n`` clears, and its synchronizer on
+``apb_clk`` has no reset. It is seen in the STATUS read that follows the
+first access after every ``apb_rst_n`` alone, about eight ``apb_clk``
+cycles after the release, in all 16 runs of ``reset_minimum`` and
+``reset_clock_stop`` on both kits, and again in the 16 more at seeds 5 to 8,
+which show nothing else. After both resets STATUS reads 0x1 as
+specified. The sign-off runs check only BUSY in this read, and pass.
+
 What is not covered
 -------------------
 
@@ -403,20 +523,30 @@ What is not covered
   nothing, so it is seen at no port at any ratio. Mutant 94, which takes
   that write into SKEW_SHIFT, therefore survives on both kits. We found no
   legal stimulus that shows it, and the only ones that would (a shorter
-  ``apb_rst_n`` or ``test_mode`` high) are outside the interface.
+  ``apb_rst_n`` or ``test_mode`` high) are outside the interface. With the
+  mutant in a copy of the RTL, the runs from a random start (seeds 1 to 8 on
+  both kits' clocks, 96 runs) show no difference at a port either.
 - The end of a resend is bounded by two edges of the receiving clock for
   each step of the handshake, the fewest that the specification allows. A
   slave that serves reads up to about one edge per step before its resend
   has ended therefore passes. The bound is applied after ``apb_rst_n``
   only. Mutant 104, which serves accumulator reads while the resend is in
   flight, is caught by ``reset_apb`` on both kits.
-- Only the ``clk`` side's pulses of ``reset_clk`` and the ``apb_clk``
-  pulses of ``reset_apb`` start from a random point in the traffic. The
-  start state is otherwise always that of a run from power-up.
+- The random start is simulated on the RTL only, not on the netlists. The
+  gate-level runs of sign-off start from random values too, but with the
+  longer power-up of the other runs.
+- The random state exists only at time zero. No one-sided reset starts from
+  a random state of the other side, and a random run's later resets meet
+  random values only where a flip-flop without reset has not been written.
+- The random runs use the product clock ratios (5.6 and 3.66). The faster
+  ``apb_clk`` of 1.35 ``clk`` periods is run from power-up only.
 - ``scan_en`` and ``test_mode`` are held low. Scan and the reset bypass are
   left to the gate-level and scan checks.
-- The other clock is never stopped during a one-sided reset, although the
-  interface specification allows it.
+- A clock is stopped low and only around a one-sided reset, and it starts
+  again after the release. A clock that starts again while the reset is
+  still asserted, or that stops in mid-transfer without a reset, is not run.
+- The values of ``apb_prdata`` and ``apb_pslverr`` while ``apb_pready`` is
+  low are not checked, because the interface specification gives none.
 - The converter changes its latency when software writes LATENCY, so the
   words before the load mix two latencies. The updates are paused around
   these changes and those words are checked against the model alone.

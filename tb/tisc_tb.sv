@@ -60,6 +60,9 @@ module tisc_tb;
   int watchdog_cycles = 1000;
   int errors = 0;
   int cycle = 0;
+  bit random_start = 1'b0;                // both resets at their minimum length from the random state
+  bit clk_side_known = 1'b1;              // cleared until rst_n first falls in a random start
+  bit apb_side_known = 1'b1;              // cleared until apb_rst_n first falls in a random start
 
   function automatic void fail(string message);
     errors++;
@@ -71,14 +74,19 @@ module tisc_tb;
 
   // CLOCKS
   // Edges are placed at absolute times so that rounding to the time step never accumulates. The
-  // APB period is stretched by a small odd factor so that the two clocks share no period.
+  // APB period is stretched by a small odd factor so that the two clocks share no period. A stopped
+  // clock stays low and starts again at a rising edge of its own grid.
+  bit clk_stop = 1'b0;
+  bit apb_clk_stop = 1'b0;
+  bit clk_paused = 1'b0;                  // clk stopped since the last fall of apb_rst_n
+
   task automatic run_clock();
     longint edge_index;
     edge_index = 0;
     forever begin
       edge_index++;
       #(edge_index * clk_period / 2.0 - $realtime);
-      clk = ~clk;
+      if (clk || (!clk_stop && edge_index % 2 == 1)) clk = ~clk;
     end
   endtask
 
@@ -93,7 +101,7 @@ module tisc_tb;
     forever begin
       edge_index++;
       #(start + edge_index * half - $realtime);
-      apb_clk = ~apb_clk;
+      if (apb_clk || (!apb_clk_stop && edge_index % 2 == 1)) apb_clk = ~apb_clk;
     end
   endtask
 
@@ -327,7 +335,8 @@ module tisc_tb;
     if (!rst_n) edges_after_rise = 0;
     else edges_after_rise++;
     if (apb_rst_n && $realtime >= request_earliest - 0.002) clk_edges_after_request++;
-    foreach (models[index]) begin
+    if (clk_paused && edges_since_apb_fall >= 3) clk_paused = 1'b0;
+    if (clk_side_known) foreach (models[index]) begin
       model = models[index];
       if (!rst_n) begin
         model.queue_index = resend_index;
@@ -395,10 +404,11 @@ module tisc_tb;
     drive_converter();
 
     // The region reset registers give the outputs two edges to reach their reset values, and R12
-    // the same two edges to clear after apb_rst_n.
-    check_data = (rst_n || edges_since_fall >= 3 || $realtime - fall_time >= 2.0 * clk_period)
-        && (edges_since_apb_fall >= 3 || $realtime - apb_fall_time >= 2.0 * clk_period);
-    check_sel = rst_n || edges_since_fall >= 3;
+    // the same two edges to clear after apb_rst_n. With clk stopped those are edges, not time.
+    // Nothing is judged before a random start has reached the clk side.
+    check_data = clk_side_known && (rst_n || edges_since_fall >= 3 || $realtime - fall_time >= 2.0 * clk_period)
+        && (edges_since_apb_fall >= 3 || (!clk_paused && $realtime - apb_fall_time >= 2.0 * clk_period));
+    check_sel = clk_side_known && (rst_n || edges_since_fall >= 3);
     if (!rst_n && m_axis_tvalid !== 1'b0) fail("m_axis_tvalid not low while rst_n is low");
     if (check_data && m_axis_tvalid !== 1'b1 && m_axis_tdata !== '0)
       fail("m_axis_tdata not zero while m_axis_tvalid is low");
@@ -419,7 +429,7 @@ module tisc_tb;
       fail({"output differs from the specification:", describe(models[0])});
       kept = models;
     end
-    if (rst_n && m_axis_tvalid === 1'b1) compared_words++;
+    if (clk_side_known && rst_n && m_axis_tvalid === 1'b1) compared_words++;
 
     foreach (kept[index]) begin
       duplicate = 1'b0;
@@ -442,7 +452,16 @@ module tisc_tb;
   // only at the next time step, and a check in that step races with the fall.
   int apb_edges_after_rise = 0;
 
+  // In a random start the one model is made when the clk side first enters reset.
   always @(negedge rst_n) begin
+    if (!clk_side_known) begin
+      tisc_model first;
+      first = new();
+      first.cycle = cycle;
+      models.delete();
+      models.push_back(first);
+      clk_side_known = 1'b1;
+    end
     edges_since_fall = 0;
     fall_time = $realtime;
     #0.001;
@@ -457,6 +476,7 @@ module tisc_tb;
     end
 
   always @(negedge apb_rst_n) begin
+    apb_side_known = 1'b1;
     edges_since_apb_fall = 0;
     clk_edges_after_apb_rise = 0;
     apb_fall_time = $realtime;
@@ -472,7 +492,7 @@ module tisc_tb;
 
   // The APB reset synchronizer holds its output low for two edges after apb_rst_n rises.
   always @(negedge apb_clk)
-    if ((!apb_rst_n || apb_edges_after_rise < 2) && apb_pready !== 1'b0)
+    if (apb_side_known && (!apb_rst_n || apb_edges_after_rise < 2) && apb_pready !== 1'b0)
       fail("apb_pready high while the APB side is in reset");
 
   // After an APB reset the clk side holds the default latency, which need not be the converter's,
@@ -1038,9 +1058,31 @@ module tisc_tb;
       quiet_time = $realtime + 12.0 * apb_period;
     endtask
 
+    // Stops clk or apb_clk at its next fall, or starts it again at its next rising edge.
+    task stop_clock(bit apb_side);
+      if (apb_side) begin
+        apb_clk_stop = 1'b1;
+        wait (apb_clk === 1'b0);
+      end else begin
+        clk_stop = 1'b1;
+        clk_paused = 1'b1;
+        wait (clk === 1'b0);
+      end
+    endtask
+
+    task start_clock(bit apb_side);
+      if (apb_side) apb_clk_stop = 1'b0;
+      else clk_stop = 1'b0;
+    endtask
+
     // SEQUENCES
     task power_up();
       tisc_model first;
+      if (random_start) begin
+        random_start = 1'b0;
+        power_up_random();
+        return;
+      end
       image_defaults();
       first = new();
       first.cycle = cycle;
@@ -1058,6 +1100,54 @@ module tisc_tb;
       rst_n = 1'b1;
       quiet_time = $realtime + 12.0 * apb_period;
       settle();
+    endtask
+
+    // The design first runs on its random state with both resets high. Both are then pulsed at their
+    // minimum lengths, and the pulse leaves stream_off set as after any APB reset.
+    task power_up_random();
+      image_defaults();
+      models.delete();
+      load_queue.delete();
+      clk_cycles(4 + int'($urandom_range(12)));
+      apb_point();
+      pulse_both_resets();
+      check_after_reset(1'b1, 1'b1);
+      stream_off = 1'b0;
+    endtask
+
+    // CHECKS AFTER A RESET
+    // The first access is set up in the first apb_clk cycle after the release. After both resets RUN
+    // is clear, so nothing moves the accumulators from their reset values.
+    task check_after_reset(bit clk_reset, bit apb_reset);
+      logic [31:0] data;
+      bit error;
+      if (apb_reset) begin
+        apb(APB_PLAIN, 1'b0, ACC_OFFSET + 12'(4 * $urandom_range(12)), '0, '0);
+        if (reply_error !== 1'b1) fail("accumulator read in the first apb_clk cycle after apb_rst_n ended without apb_pslverr");
+        read_register(STATUS, data);
+        if (data !== 32'h1)
+          fail($sformatf("STATUS reads %08h after apb_rst_n before the resend has been acknowledged, expected 00000001",
+              data));
+      end else begin
+        read_accumulator(1'b1, int'($urandom_range(12)), data, error);
+      end
+      read_registers();
+      read_register(12'h0FC, data);
+      settle();
+      read_register(STATUS, data);
+      if (data !== 32'h2) fail($sformatf("STATUS reads %08h once the resend has ended, expected 00000002", data));
+      for (int lane = 0; lane < LANES; lane++) begin
+        read_accumulator(1'b0, lane, data, error);
+        if (clk_reset && apb_reset && (error || data !== 32'(OFFSET_INIT)))
+          fail($sformatf("ACC_OFFSET%0d reads %08h after both resets, expected %08h", lane, data, 32'(OFFSET_INIT)));
+        read_accumulator(1'b1, lane, data, error);
+        if (clk_reset && apb_reset && (error || data !== 32'(SKEW_INIT)))
+          fail($sformatf("ACC_SKEW%0d reads %08h after both resets, expected %08h", lane, data, 32'(SKEW_INIT)));
+      end
+      if (apb_reset) expect_stream(1'b0, 40);
+      else if (image[0][0]) expect_stream(1'b1, 60);
+      $display("checked every register and port after %s at cycle %0d", apb_reset ? (clk_reset ? "both resets" :
+          "apb_rst_n") : "rst_n", cycle);
     endtask
 
     // Both resets and the bench's own state back to power-up, so that runs can follow each other
@@ -1840,6 +1930,66 @@ module tisc_tb;
       end
     endtask
 
+    // RESETS AT MINIMUM LENGTH
+    // Each reset alone and both together at a random point in the traffic. Before the APB reset and
+    // before both, every register is away from its default, and the updates have moved the
+    // accumulators away from their reset values.
+    task reset_minimum();
+      traffic_setup();
+      repeat (2) begin
+        clk_cycles(100 + int'($urandom_range(400)));
+        clk_point();
+        pulse_clk_reset();
+        check_after_reset(1'b1, 1'b0);
+
+        clk_cycles(100 + int'($urandom_range(400)));
+        program_distinct();
+        clk_cycles(int'($urandom_range(200)));
+        apb_point();
+        pulse_apb_reset();
+        check_after_reset(1'b0, 1'b1);
+        reprogram();
+
+        clk_cycles(100 + int'($urandom_range(400)));
+        program_distinct();
+        clk_cycles(int'($urandom_range(200)));
+        apb_point();
+        pulse_both_resets();
+        check_after_reset(1'b1, 1'b1);
+        reprogram();
+      end
+    endtask
+
+    // THE OTHER CLOCK STOPPED
+    // apb_clk is stopped across a rst_n pulse and clk across an apb_rst_n pulse, both at their
+    // minimum lengths. Each clock is stopped a little before the fall and starts again at a random
+    // point after the release.
+    task reset_clock_stop();
+      traffic_setup();
+      repeat (3) begin
+        clk_cycles(100 + int'($urandom_range(400)));
+        stop_clock(1'b1);
+        clk_cycles(1 + int'($urandom_range(8)));
+        clk_point();
+        pulse_clk_reset();
+        clk_cycles(int'($urandom_range(12)));
+        start_clock(1'b1);
+        check_after_reset(1'b1, 1'b0);
+
+        clk_cycles(100 + int'($urandom_range(400)));
+        program_distinct();
+        clk_cycles(int'($urandom_range(200)));
+        stop_clock(1'b0);
+        #(apb_period * real'($urandom_range(1000)) / 500.0);
+        apb_point();
+        pulse_apb_reset();
+        #(apb_period * real'($urandom_range(1000)) / 250.0);
+        start_clock(1'b0);
+        check_after_reset(1'b0, 1'b1);
+        reprogram();
+      end
+    endtask
+
     // BUSY LANES AND SEEDS
     task busy_seed();
       power_up();
@@ -2219,7 +2369,9 @@ module tisc_tb;
     void'($value$plusargs("debug_to=%d", debug_to));
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.8888;
     if (!$value$plusargs("apb_period_ns=%f", apb_period)) apb_period = clk_period < 2.0 ? 5.0 : 20.0;
+    random_start = $test$plusargs("random_start");
     void'($urandom(seed));
+    image_defaults();
     foreach (skew_plant[lane]) begin
       skew_plant[lane] = 0.0;
       offset_plant[lane] = 0.0;
@@ -2228,8 +2380,15 @@ module tisc_tb;
     foreach (sampled_cycle[index]) sampled_cycle[index] = 0;
     $display("test %s, seed %0d, clk %0.4f ns, apb_clk %0.4f ns", test, seed, clk_period, apb_period);
     #0.1;
-    rst_n = 1'b0;
-    apb_rst_n = 1'b0;
+    if (random_start) begin
+      $display("random start state: %0d of 52 sel_phase, %0d of 168 m_axis_tdata and %0d of 32 apb_prdata bits set",
+          $countones(sel_phase), $countones(m_axis_tdata), $countones(apb_prdata));
+      clk_side_known = 1'b0;
+      apb_side_known = 1'b0;
+    end else begin
+      rst_n = 1'b0;
+      apb_rst_n = 1'b0;
+    end
     fork
       run_clock();
       run_apb_clock();
@@ -2259,6 +2418,8 @@ module tisc_tb;
         "reset_apb": begin watchdog_cycles = cycle + 60000; runs.reset_apb(1'b0); end
         "reset_both": begin watchdog_cycles = cycle + 35000; runs.reset_apb(1'b1); end
         "reset_apb_transfer": begin watchdog_cycles = cycle + 90000; runs.reset_apb_transfer(); end
+        "reset_minimum": begin watchdog_cycles = cycle + 40000; runs.reset_minimum(); end
+        "reset_clock_stop": begin watchdog_cycles = cycle + 40000; runs.reset_clock_stop(); end
         "busy_seed": begin watchdog_cycles = cycle + 10000; runs.busy_seed(); end
         "latency": begin watchdog_cycles = cycle + 12000; runs.latency(); end
         "apb": begin watchdog_cycles = cycle + 25000; runs.apb_rules(); end
