@@ -39,8 +39,10 @@ groups = {}
 for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", text, re.M | re.S):
     if "USE POWER" in body or "USE GROUND" in body:
         continue
-    layer = re.search(r"LAYER (\S+) ;", body).group(1)
-    left, bottom, right, top = (float(value) for value in re.search(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", body).groups())
+    # The antenna areas name layers too, so the shape is read from the PORT alone.
+    port = body[body.index("    PORT\n"):]
+    layer = re.search(r"LAYER (\S+) ;", port).group(1)
+    left, bottom, right, top = (float(value) for value in re.search(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", port).groups())
     side = edge(left, bottom, right, top)
     along = (bottom + top) / 2 if side in ("west", "east", "notch, east wall") else (left + right) / 2
     bus = re.sub(r"\[\d+\]$", "", name)
