@@ -378,7 +378,7 @@ the router rewrote two nets besides the four it routed.
      - SIGNOFF PASS, 28 checks passed
    * - Setup WNS func, slow / typical / fast
      - +38.4 / +182.9 / +249.9 ps
-     - +0.031 / +1.222 / +1.884 ns
+     - +0.031 / +1.222 / +1.797 ns
    * - Hold WNS func, slow / typical / fast
      - +13.8 / +10.3 / +3.3 ps
      - +0.172 / +0.075 / +0.014 ns
@@ -448,7 +448,7 @@ GDS.
      - SIGNOFF PASS, 29 checks passed
    * - Setup WNS func, slow / typical / fast
      - +38.4 / +182.9 / +249.9 ps
-     - +0.031 / +1.222 / +1.884 ns
+     - +0.031 / +1.222 / +1.797 ns
    * - Hold WNS func, slow / typical / fast
      - +13.8 / +10.3 / +3.3 ps
      - +0.172 / +0.075 / +0.014 ns
@@ -505,6 +505,15 @@ minutes. Run with ``RECORD=1``, sign-off wrote ``runs/signoff.csv`` again,
 and it came out unchanged. Every figure above, the databases' pictures, the
 clock arrivals and the hand-off test's differences equal those of release-7,
 so the flow repeats exactly at four threads.
+
+The IHP setup WNS at the fast corner in func mode was first recorded for
+release-7 and release-8 as +1.884 ns. That figure is the slack of the
+register inputs alone (``setup/func/fast_1p32V_m40C``, ``lane_busy[0]`` to
+``sel_phase[30]``). Sign-off's figure ``setup_slack_func_fast_1p32V_m40C_ns``
+is the worse of register and output setup, and at that corner the output
+check ``m_axis_tvalid`` is worse, at +1.797 ns (1.796581 in release-8's
+report.json). The tables above now give +1.797 ns. At every other corner and
+mode the register figure is the worse one, so the other slacks stand.
 
 Release 1.0
 -----------
