@@ -559,3 +559,104 @@ databases and views, in the same way, and took about 15 minutes.
      - SIGNOFF PASS, 30 checks passed, rebuilt (6 views), record (19
        figures) and lock among them
      - frozen, macros, levels, faults
+
+Run release-9 and release 1.1
+-----------------------------
+
+Release 1.1 changes the hand-off scripts, the hand-off test, the testbench
+and the documents, and nothing that a flow stage up to ``6_final.odb``
+reads. Run release-9 was ``make signoff RECORD=1`` and ``make handoff`` from
+a clean clone at 57a67e2 with an empty build folder, started at 22:55. In
+the same clone and build, brought to 4839719, ``make signoff RECORD=1`` and
+``make handoff`` then ran again. Every flow stage was up to date by the
+content of its inputs, so the second pass rebuilt only the hand-off views
+and ran the signoff runs, our checks and the hand-off test again.
+
+The first pass ended with exit code 0 after 2 hours 37 minutes (IHP 35
+minutes in detailed routing and 11 in the ECO, ASAP7 84 and 33), and
+``make handoff`` two minutes later. Its sign-off lines were::
+
+   SIGNOFF PASS tisc_asap7: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+   SIGNOFF PASS tisc_sg13g2: 29 passed; not applicable: frozen, macros, levels, faults, record
+
+Every figure of both report.json files equals release-8's, the RTL
+simulation time aside, and ``runs/signoff.csv`` came out unchanged. The
+worst paths, the clock arrivals and the pictures of the final cells by unit
+are the same as well, so the layouts are those of release 1.0.
+
+The second pass started at 01:35 and ended with exit code 0 after 39
+minutes, and its ``make handoff`` with exit code 0 three minutes later. The
+twelve model sessions of each kit ran side by side at four threads each, a
+shift session taking up to 9 minutes. Its sign-off lines were the same::
+
+   SIGNOFF PASS tisc_asap7: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+   SIGNOFF PASS tisc_sg13g2: 29 passed; not applicable: frozen, macros, levels, faults, record
+
+The rebuilt check passed with 16 views on ASAP7 (the abstract, the
+supplement, twelve models and two SDC) and 15 on IHP, so the committed views
+are the ones that the release-9 databases give. Every figure equals the first
+pass's, and ``runs/signoff.csv`` again came out unchanged. Our own checks
+(scan flush, the four-state reset simulation, SLVT, TopMetal2 and TM2.bR,
+latency, floorplan) passed on both final layouts. The hand-off test printed,
+for example::
+
+   asap7 SS func: 8092 boundary checks at 4 points, largest optimism 0.00000 ps, largest pessimism 2.90219 ps (main m_axis_tdata[13] hold rise at point halfway), bound 2.96651 ps
+   sg13g2 fast_1p32V_m40C shift: 8184 boundary checks at 4 points, largest optimism 0.00000 ns, largest pessimism 0.00443 ns (main sel_phase[26] hold rise at point halfway), bound 0.01994 ns
+   sg13g2 PASS antenna: 516 signal pins of tisc_sg13g2 match the database, OXIDE1 gate area on 240, diffusion area on 271, metal area on 1488 and cut area on 972 pin layers
+
+and passed on both kits at every corner and in both modes.
+
+Hand-off test, release-8 against release-9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's test compared one func model per corner, at ideal input edges
+and a 10 fF or 20 fF load, and judged setup at the outputs against a
+tolerance and hold there not at all. Release 1.1's test compares the late
+and early models in both modes at four points of every range and fails on
+any optimism. Optimism is the model's slack above the flat block's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kit and corner
+     - release-8: checks, largest setup optimism, largest output hold optimism
+     - release-9: checks (func + shift), largest optimism, largest pessimism (bound)
+   * - ASAP7 SS
+     - 741, 3.7 ps, 90.1 ps
+     - 8,092 + 8,184, none, 2.90 ps (2.97 ps)
+   * - ASAP7 TT
+     - 741, 3.1 ps, 60.3 ps
+     - 8,092 + 8,184, none, 2.11 ps (2.17 ps)
+   * - ASAP7 FF
+     - 741, 3.0 ps, 43.9 ps
+     - 8,092 + 8,184, none, 1.63 ps (1.65 ps)
+   * - IHP slow
+     - 741, 2.0 ps, 501.6 ps
+     - 8,092 + 8,184, none, 7.4 ps (7.7 ps)
+   * - IHP typical
+     - 741, 2.6 ps, 296.6 ps
+     - 8,092 + 8,184, none, 7.6 ps (7.6 ps)
+   * - IHP fast
+     - 741, 2.5 ps, 183.9 ps
+     - 8,092 + 8,184, none, 4.4 ps (4.9 ps func, 19.9 ps shift)
+
+The first pass's ``make handoff`` ran release 1.0's test on the release-9
+databases and gave exactly the release-8 figures in the middle column.
+Release 1.0's test counted one figure per check and port, release 1.1's one
+per edge, pass and point, which is why the counts differ.
+
+``make handoff-bad`` ran in the same clone after the second pass. Every bad
+case was refused with its own FAIL line: the abstract without the notch (with
+nine and six more lines on the notch's obstructions), the late model without
+the setup arc of ``lane_busy[0]`` (8 lines, one for each edge and point), the
+late model read as the early one (2,168 lines, every output hold), the setup
+of ``lane_busy[0]`` 10 ps lower (8 lines, found 9.94 to 9.96 ps optimistic on
+ASAP7 and 5.05 to 5.61 ps on IHP, where that table's guard band takes the
+rest), and the IHP abstract without the gate area of ``lane_data[0]`` (1
+line). The damaged models and abstract failed on nothing else.
+
+Not checked by this run: the models in a chip's tool other than OpenROAD, the
+models between their table points other than at midpoints, and the output
+transitions and pin capacitances against the flat block. The reset tests
+from a random start state ran in CI and in ``make reset-random``, not in
+``make signoff``.
