@@ -660,3 +660,18 @@ models between their table points other than at midpoints, and the output
 transitions and pin capacitances against the flat block. The reset tests
 from a random start state ran in CI and in ``make reset-random``, not in
 ``make signoff``.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is commit 97a247d, which adds this run's records to 4839719. In
+the release-9 clone, brought to 97a247d, ``signoff run --release`` ran on
+both levels against the release-9 databases and views, each with its own
+output folder, side by side, in about 17 minutes::
+
+   SIGNOFF PASS tisc_asap7: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS tisc_sg13g2: 30 passed; not applicable: frozen, macros, levels, faults
+
+Lock, rebuilt (16 and 15 views) and record (19 figures within 2% of
+``runs/signoff.csv``) passed on both. ``.ci/run`` on a clean clone of 97a247d
+with an empty HOME ended with exit code 0 after 14.5 minutes.
