@@ -159,29 +159,36 @@ final:
 	$(MAKE) -j2 --no-print-directory asap7-final sg13g2-final THREADS=4
 
 # PROJECT CHECKS
-# Our own scripts for the targets that signoff does not measure, on each kit's final layout.
+# Our own scripts for the targets that signoff does not measure, on each level's final layout.
 # Every script runs, and the target fails if any of them failed. The gate-level reset check
 # simulates the netlist that the scan flush writes, and check_targets reads the bench log of
 # the level's last signoff run, so signoff runs first.
+# An ECO level (KIT_eco) is checked with its kit's settings, and its RTL reset check reads the
+# patched copy that eco-source writes.
 CHECKS_OUT := $(BUILD)/checks
+CHECKS_LEVELS := $(KITS) $(addsuffix _eco,$(KITS))
 ODB_PYTHON := openroad -python -exit
-LAYOUT_CHECK_asap7 = $(ODB_PYTHON) scripts/check_layout.py $(BUILD)/asap7/6_final.odb
-LAYOUT_CHECK_sg13g2 = $(PYTHON_EXE) scripts/check_layout.py $(BUILD)/sg13g2/6_final.gds
+kit_of = $(firstword $(subst _, ,$(1)))
 
-define kit_checks
+# $(1) level
+LAYOUT_CHECK_asap7 = $(ODB_PYTHON) scripts/check_layout.py $(BUILD)/$(1)/6_final.odb
+LAYOUT_CHECK_sg13g2 = $(PYTHON_EXE) scripts/check_layout.py $(BUILD)/$(1)/6_final.gds
+
+# $(1) level, $(2) kit
+define level_checks
 .PHONY: checks-$(1)
-checks-$(1):
+checks-$(1):$(if $(filter %_eco,$(1)), eco-source)
 	@rm -rf $(CHECKS_OUT)/$(1) && mkdir -p $(CHECKS_OUT)/$(1)
 	@failed=0; \
 	$(ODB_PYTHON) scripts/scan_flush.py $(BUILD)/$(1)/6_final.odb $(CHECKS_OUT)/$(1)/scan_flush --threads $(THREADS) || failed=1; \
-	python3 scripts/reset_xcheck.py $(1) $(CHECKS_OUT)/$(1)/reset_rtl || failed=1; \
-	python3 scripts/reset_xcheck.py $(1) $(CHECKS_OUT)/$(1)/reset_netlist --netlist $(CHECKS_OUT)/$(1)/scan_flush/netlist.v || failed=1; \
-	$(LAYOUT_CHECK_$(1)) || failed=1; \
-	python3 scripts/check_targets.py $(BUILD)/$(1)/6_final.odb flow/$(1)/config.mk $(BUILD)/signoff/tisc_$(1) || failed=1; \
+	python3 scripts/reset_xcheck.py $(2) $(CHECKS_OUT)/$(1)/reset_rtl$(if $(filter %_eco,$(1)), --rtl $$(ECO_SOURCE)/rtl) || failed=1; \
+	python3 scripts/reset_xcheck.py $(2) $(CHECKS_OUT)/$(1)/reset_netlist --netlist $(CHECKS_OUT)/$(1)/scan_flush/netlist.v || failed=1; \
+	$(call LAYOUT_CHECK_$(2),$(1)) || failed=1; \
+	python3 scripts/check_targets.py $(BUILD)/$(1)/6_final.odb flow/$(2)/config.mk $(BUILD)/signoff/tisc_$(1) || failed=1; \
 	exit $$$$failed
 endef
 
-$(foreach kit,$(KITS),$(eval $(call kit_checks,$(kit))))
+$(foreach level,$(CHECKS_LEVELS),$(eval $(call level_checks,$(level),$(call kit_of,$(level)))))
 
 # Each script must refuse a damaged input with the line named below. The cases start from the
 # placed databases, as the floorplan check's case does.
@@ -216,8 +223,8 @@ checks-bad: ci-place
 	@echo "checks-bad: every bad case was refused"
 
 # SIGN-OFF
-# Both kits to GDS, then the hand-off views, the sign-off command and our own checks on each
-# level, both levels side by side. Every step runs, and the target fails at the end if any of them failed.
+# Both kits to GDS and through the STATUS ECO, then the hand-off views, the sign-off command and
+# our own checks on each level. Every step runs, and the target fails at the end if any of them failed.
 # The IR feed points are committed, because every signoff run reads the configuration. They
 # are remade here from the final layouts, and git shows any change. RECORD=1 writes the run's
 # figures to runs/signoff.csv.
@@ -240,15 +247,32 @@ endef
 
 $(foreach kit,$(KITS),$(eval $(call kit_signoff,$(kit))))
 
+# An ECO level reads its base's feed points, since the ECO leaves the grid alone.
+define eco_signoff
+.PHONY: signoff-$(1)_eco
+signoff-$(1)_eco: $(1)_eco-final
+	@failed=0; \
+	$(MAKE) --no-print-directory handoff-views-$(1)_eco || failed=1; \
+	signoff run signoff/tisc_$(1)_eco.toml -j $(THREADS) $(if $(filter 1,$(RECORD)),--record) \
+	  --out $(BUILD)/signoff/tisc_$(1)_eco > $(BUILD)/signoff_$(1)_eco.log 2>&1 || failed=1; \
+	tail -n 40 $(BUILD)/signoff_$(1)_eco.log; \
+	$(MAKE) --no-print-directory checks-$(1)_eco || failed=1; \
+	exit $$$$failed
+endef
+
+$(foreach kit,$(KITS),$(eval $(call eco_signoff,$(kit))))
+
 .PHONY: power-sources signoff
 power-sources: $(foreach kit,$(KITS),sources-$(kit))
 
+# The four levels side by side. An ECO level starts once its base's layout is final.
 signoff:
-	$(MAKE) -j2 -k --no-print-directory signoff-asap7 signoff-sg13g2
+	$(MAKE) -j4 -k --no-print-directory signoff-asap7 signoff-sg13g2 signoff-asap7_eco signoff-sg13g2_eco
 
 # HAND-OFF
 include handoff.mk
 include reset.mk
+include eco.mk
 
 # CI
 # Sign-off's function checks on the sources, its early checks on each placed database,
@@ -266,10 +290,19 @@ ci-function:
 	signoff run signoff/tisc_asap7.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_asap7
 	signoff run signoff/tisc_sg13g2.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_sg13g2
 	$(MAKE) --no-print-directory reset-random
+	$(MAKE) --no-print-directory eco-source
+	signoff run signoff/tisc_asap7_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_asap7_eco
+	signoff run signoff/tisc_sg13g2_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_sg13g2_eco
+	$(MAKE) --no-print-directory reset-random-eco
 
+# CI places no ECO level, since the ECO starts from a routed base, so those levels' early checks
+# read the patched copy's synthesized netlist.
 ci-early: ci-place
 	signoff run signoff/tisc_asap7.toml --early $(BUILD)/asap7/3_4_detail.odb --out $(CI_OUT)/early_asap7
 	signoff run signoff/tisc_sg13g2.toml --early $(BUILD)/sg13g2/3_4_detail.odb --out $(CI_OUT)/early_sg13g2
+	$(MAKE) -j2 --no-print-directory asap7_eco-synth sg13g2_eco-synth THREADS=4
+	signoff run signoff/tisc_asap7_eco.toml --early $(BUILD)/asap7_eco/1_synth.v --out $(CI_OUT)/early_asap7_eco
+	signoff run signoff/tisc_sg13g2_eco.toml --early $(BUILD)/sg13g2_eco/1_synth.v --out $(CI_OUT)/early_sg13g2_eco
 
 ci-floorplan: ci-place
 	@mkdir -p $(CI_OUT)

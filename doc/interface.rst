@@ -144,7 +144,8 @@ Registers
      - STATUS
      - RO
      - [0] BUSY (a configuration transfer is in flight or pending),
-       [1] CONFIGURED (the ``clk`` side's flag, synchronized)
+       [1] CONFIGURED (the ``clk`` side's flag, synchronized, while no
+       resend of the defaults is owed or in flight)
      - 0x1
    * - 0x008
      - SEED
@@ -265,6 +266,14 @@ Resets
 
 A reset of one domain needs no cycles of the other clock, which may be
 stopped meanwhile.
+
+Release 1.1 takes CONFIGURED from the ``clk`` side's flag alone, which an APB
+reset does not clear. It therefore reads STATUS as 0x3 after ``apb_rst_n``
+alone until the resend has been acknowledged, and also in the last cycles of
+the resend after ``rst_n`` alone or after both resets, once the flag has risen
+but the handshake has not ended. Release 1.2 corrects this by an ECO
+(Specification, section Changes since the freeze). Everything else in this
+document holds for both releases.
 
 The two clocks are asynchronous, but their ratio is bounded. The
 ``apb_clk`` period must be at least 0.68 ``clk`` periods, which the

@@ -821,7 +821,10 @@ final layout.
 Changes since the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The outline is unchanged. The RTL has one change.
+The outline is unchanged. The RTL has one change, and release 1.2 adds a
+second as an ECO on release 1.1's layout. Release 1.1's RTL stays in
+``rtl/``, and the ECO's change is a patch in ``eco/`` that make applies to a
+copy.
 
 .. list-table::
    :header-rows: 1
@@ -838,6 +841,17 @@ The outline is unchanged. The RTL has one change.
        default and changing bits, and the stream could be marked valid under
        it. ``apb_rst_n`` reaches ``m_axis_tvalid`` through the new
        synchronizer, so the SDC bounds that path by one ``clk`` period.
+   * - Release 1.2, as an ECO. STATUS.CONFIGURED is the ``clk`` side's
+       flag, synchronized, and is high only while no resend of the defaults
+       is owed or in flight. It is then high exactly when an accumulator
+       read is accepted.
+     - Release 1.1 read STATUS as 0x3 after ``apb_rst_n`` alone, because the
+       ``clk`` side keeps its flag through an APB reset. The reset tests
+       from a random start state failed on it in 16 of 48 runs, every
+       ``reset_minimum`` and ``reset_clock_stop`` run on both kits, where
+       the interface specification gives 0x1 until the resend has been
+       acknowledged. It also read 0x3 in the last cycles of every resend,
+       once the flag had risen and before the handshake ended.
 
 Regions and pins
 ~~~~~~~~~~~~~~~~

@@ -507,6 +507,58 @@ cycles after the release, in all 16 runs of ``reset_minimum`` and
 which show nothing else. After both resets STATUS reads 0x1 as
 specified. The sign-off runs check only BUSY in this read, and pass.
 
+STATUS ECO
+----------
+
+Release 1.2 corrects the STATUS fault above by an ECO. ``make eco-source``
+copies ``rtl/`` and ``tb/`` to ``build/eco/source`` and applies
+``eco/status_configured_rtl.patch`` and then
+``eco/status_configured_tb.patch``. The bench patch empties ``tb/pending``
+and makes the STATUS checks exact:
+
+- STATUS never reads 0x0, and reads 0x3 only while a write's transfer can
+  be in flight, so 0x3 is refused during every resend.
+- After ``apb_rst_n``, alone or with ``rst_n``, STATUS reads exactly 0x1
+  from the release until the resend can have ended, with the bound used for
+  accumulator reads. The read after the first access reads 0x1 exactly in
+  ``reset_apb``, ``reset_both`` and ``reset_apb_transfer`` as well.
+- After ``rst_n`` alone the first STATUS read gives 0x1 or 0x2. Once
+  CONFIGURED has read low, STATUS reads exactly 0x1 until the resend can
+  have ended.
+- While the ``clk`` side is configured CONFIGURED reads high. It reads
+  exactly 0x2 when idle, and 0x3 right after a write that met a transfer in
+  the ``apb`` run.
+
+We ran the checks below on the patched copy and on release 1.1, each at
+three threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Release 1.1 (``rtl/``, ``tb/``)
+     - Patched copy
+   * - ``signoff run ... --only lock,design,bench,coverage,mutants``, each kit
+     - PASS. 12 of 12 runs, 591 of 593 lines, 157 of 161 branches, 30 of 30
+       mutants, 19 of 20 control mutants
+     - PASS, with the same counts
+   * - ``make reset-random`` and ``make reset-random-eco``
+     - PASS. 48 runs, 16 misses listed in ``tb/pending``
+     - PASS. 48 runs, none listed
+   * - patched bench on release 1.1's RTL, every random run
+     - 48 of 48 runs fail
+     - not applicable
+
+The control survivor on every level is mutant 94, described under What is
+not covered. Release 1.1's 16 listed misses show that the exact read after
+``apb_rst_n`` fails on the fault. The patched bench fails on it in every
+random run. In ``reset_minimum`` on ASAP7 at seed 1 it reports STATUS
+reading 0x3 with no write's transfer in flight at cycles 2276, 5598, 10805
+and 13885, after ``rst_n`` alone at 2276 and 10805, and after ``apb_rst_n``
+alone at 5598 and 13885. Release 1.1 thus also reads 0x3 during the resend
+after ``rst_n`` alone, which the release 1.1 bench does not check.
+
 What is not covered
 -------------------
 

@@ -8,6 +8,7 @@ import subprocess
 import sys
 
 import check_log
+import kit_cells
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 KITS = ["asap7", "sg13g2"]
@@ -26,6 +27,8 @@ note = check.note
 parser = argparse.ArgumentParser()
 parser.add_argument("work", help="folder for the build and the logs")
 parser.add_argument("--rtl", help="a folder to take the RTL files from in place of rtl/")
+parser.add_argument("--tb", help="a folder to take the bench files and the pending list from in place of tb/")
+parser.add_argument("--netlist", help="a netlist of tisc written from a database, simulated with one kit's cells")
 parser.add_argument("--kits", nargs="+", choices=KITS, default=KITS)
 parser.add_argument("--seeds", nargs="+", type=int, default=[1, 2, 3, 4])
 parser.add_argument("--tests", nargs="+", choices=TESTS, default=TESTS)
@@ -42,22 +45,43 @@ for kit in arguments.kits:
         designs[kit] = json.load(file)
 folder = os.path.abspath(arguments.rtl) if arguments.rtl else f"{ROOT}/rtl"
 sources = [f"{folder}/{os.path.basename(path)}" for path in designs[arguments.kits[0]]["files"]]
-bench = sorted(glob.glob(f"{ROOT}/tb/*.sv"))
+inline = ["-fno-inline"]
+if arguments.netlist:
+    if len(arguments.kits) != 1:
+        fail("a netlist is simulated with the cells of one kit, so give one kit")
+        check.finish()
+    if not os.path.isfile(arguments.netlist):
+        fail(f"there is no file {arguments.netlist}")
+        check.finish()
+    models = f"{work}/cells.v"
+    trouble = kit_cells.write_models(arguments.kits[0], models)
+    if trouble:
+        fail(trouble)
+        check.finish()
+    # The package gives the bench its constants. Every register of a netlist is a cell, so inlining
+    # keeps its start state random.
+    sources = [sources[0], kit_cells.CLOCK_GATES, models, os.path.abspath(arguments.netlist)]
+    inline = []
+    BUILD_SECONDS = 1800
+    RUN_SECONDS = 1200
+bench_folder = os.path.abspath(arguments.tb) if arguments.tb else f"{ROOT}/tb"
+bench = sorted(glob.glob(f"{bench_folder}/*.sv"))
 missing = [path for path in sources if not os.path.isfile(path)]
 if missing:
     fail(f"there is no file {missing[0]}")
     check.finish()
 if not bench:
-    fail(f"there is no bench in {ROOT}/tb")
+    fail(f"there is no bench in {bench_folder}")
     check.finish()
-note(f"RTL from {folder}, every variable random at the start")
+design_text = f"netlist {arguments.netlist}" if arguments.netlist else f"RTL from {folder}"
+note(f"{design_text}, bench from {bench_folder}, every variable random at the start")
 
 # BUILD
 # Every variable without an initial value starts random, under the run's own seed. Modules are not
 # inlined, because Verilator then starts a register that drives a slice of a wider port (the
 # accumulators, m_axis_tdata) at zero.
 build_command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
-                 "-Wno-style", "-fno-inline", "--x-assign", "unique", "--x-initial", "unique",
+                 "-Wno-style", *inline, "--x-assign", "unique", "--x-initial", "unique",
                  "-j", str(arguments.threads), "--top-module", "tisc_tb", "--Mdir", f"{work}/obj", "-o", "tisc_tb",
                  *sources, *bench]
 if not check.run(build_command, f"{work}/build.log", BUILD_SECONDS, "verilator"):
@@ -66,8 +90,8 @@ program = f"{work}/obj/tisc_tb"
 
 # PENDING MISSES
 pending = []
-if os.path.isfile(f"{ROOT}/tb/pending"):
-    with open(f"{ROOT}/tb/pending") as file:
+if os.path.isfile(f"{bench_folder}/pending"):
+    with open(f"{bench_folder}/pending") as file:
         pending = [line.strip() for line in file if line.strip()]
 
 
