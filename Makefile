@@ -174,6 +174,12 @@ kit_of = $(firstword $(subst _, ,$(1)))
 LAYOUT_CHECK_asap7 = $(ODB_PYTHON) scripts/check_layout.py $(BUILD)/$(1)/6_final.odb
 LAYOUT_CHECK_sg13g2 = $(PYTHON_EXE) scripts/check_layout.py $(BUILD)/$(1)/6_final.gds
 
+# Sign-off's gate-level runs leave out the reset tests of the bench, so the ECO levels run two of
+# them on the final netlist.
+# $(1) level, $(2) kit
+reset_gates = python3 scripts/reset_random.py $(CHECKS_OUT)/$(1)/reset_gates --netlist $(CHECKS_OUT)/$(1)/scan_flush/netlist.v \
+  --kits $(2) --seeds 1 --tests reset_minimum reset_clock_stop --rtl $$(ECO_SOURCE)/rtl --tb $$(ECO_SOURCE)/tb --threads $(THREADS)
+
 # $(1) level, $(2) kit
 define level_checks
 .PHONY: checks-$(1)
@@ -183,6 +189,7 @@ checks-$(1):$(if $(filter %_eco,$(1)), eco-source)
 	$(ODB_PYTHON) scripts/scan_flush.py $(BUILD)/$(1)/6_final.odb $(CHECKS_OUT)/$(1)/scan_flush --threads $(THREADS) || failed=1; \
 	python3 scripts/reset_xcheck.py $(2) $(CHECKS_OUT)/$(1)/reset_rtl$(if $(filter %_eco,$(1)), --rtl $$(ECO_SOURCE)/rtl) || failed=1; \
 	python3 scripts/reset_xcheck.py $(2) $(CHECKS_OUT)/$(1)/reset_netlist --netlist $(CHECKS_OUT)/$(1)/scan_flush/netlist.v || failed=1; \
+	$(if $(filter %_eco,$(1)),$(call reset_gates,$(1),$(2)) || failed=1;) \
 	$(call LAYOUT_CHECK_$(2),$(1)) || failed=1; \
 	python3 scripts/check_targets.py $(BUILD)/$(1)/6_final.odb flow/$(2)/config.mk $(BUILD)/signoff/tisc_$(1) || failed=1; \
 	exit $$$$failed
@@ -191,7 +198,9 @@ endef
 $(foreach level,$(CHECKS_LEVELS),$(eval $(call level_checks,$(level),$(call kit_of,$(level)))))
 
 # Each script must refuse a damaged input with the line named below. The cases start from the
-# placed databases, as the floorplan check's case does.
+# placed databases, as the floorplan check's case does. The gate-level reset case runs the ECO's
+# bench on release 1.1's ASAP7 netlist, which the base level's checks write, so it follows
+# make signoff.
 BAD := $(CHECKS_OUT)/bad
 
 # $(1) command, $(2) name of its log in $(BAD)
@@ -220,6 +229,10 @@ checks-bad: ci-place
 	python3 tests/cases/targets_latency_missing.py $(BAD)/signoff
 	@$(call refused,python3 scripts/check_targets.py $(BUILD)/asap7/3_4_detail.odb flow/asap7/config.mk $(BAD)/signoff --placed,latency_missing)
 	@grep "FAIL latency: .* has no line 'FIGURE latency_cycles N'" $(BAD)/latency_missing.log
+	$(MAKE) --no-print-directory eco-source
+	@$(call refused,python3 scripts/reset_random.py $(BAD)/reset_gates --netlist $(CHECKS_OUT)/asap7/scan_flush/netlist.v \
+	  --kits asap7 --seeds 1 --tests reset_minimum --rtl $(ECO_SOURCE)/rtl --tb $(ECO_SOURCE)/tb --threads $(THREADS),reset_gates)
+	@grep "FAIL asap7 seed 1 reset_minimum: STATUS reads 00000003" $(BAD)/reset_gates.log
 	@echo "checks-bad: every bad case was refused"
 
 # SIGN-OFF
@@ -321,14 +334,19 @@ help:
 	@echo "                  repair stitch detail report groute cts timing route detail_route eco finish gds"
 	@echo "make place        both kits through placement and a global-route estimate, side by side"
 	@echo "make final        both kits to GDS, side by side"
-	@echo "make signoff      both kits to GDS, then signoff run and the project checks on each level;"
+	@echo "make signoff      both kits to GDS and through the ECO, then signoff run and the project checks"
+	@echo "                  on the four levels;"
 	@echo "                  RECORD=1 also writes runs/signoff.csv"
 	@echo "make checks-KIT   the project checks on one kit's final layout; checks-bad runs their bad cases"
 	@echo "make handoff      after make signoff: LEF abstract, Liberty per corner, SDC, netlists, SPEF and"
 	@echo "                  GDS of each kit (make signoff builds them too), the hand-off test, and the"
 	@echo "                  text views copied to handoff/KIT;"
 	@echo "                  handoff-bad runs the test's bad cases"
-	@echo "make reset-random reset tests from a random start; reset-random-bad runs their bad case"
+	@echo "make reset-random reset tests from a random start; reset-random-bad runs their bad case,"
+	@echo "                  reset-random-eco runs them on the ECO's patched copy"
+	@echo "make eco-final    the STATUS ECO on both kits' final layouts: patched copy, its synthesis,"
+	@echo "                  eco/status.tcl, GDS and pictures in build/KIT_eco"
+	@echo "make signoff-KIT_eco, checks-KIT_eco, handoff-KIT_eco  the same as for the base level"
 	@echo "make ci           the test command: model tests, sign-off function checks, ci-place, early checks,"
 	@echo "                  floorplan check"
 	@echo "SCAN=0            leaves scan replacement and stitching out, and the reports say so"

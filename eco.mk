@@ -49,8 +49,13 @@ $(call stage,$(1)_eco,picture,$(BUILD)/$(1)_eco/6_final.gds flow/scripts/routed_
   $(PYTHON_EXE) $(ROOT)/flow/scripts/routed_picture.py $(BUILD)/$(1)_eco/6_final.gds $(BUILD)/$(1)_eco/reports/routed.png \
   $(LYP_$(1)))
 
+$(call stage,$(1)_eco,region,$(BUILD)/$(1)_eco/6_final.gds eco/region_picture.py,$(BUILD)/$(1)_eco/reports/status_region.png,\
+  $(PYTHON_EXE) $(ROOT)/eco/region_picture.py $(BUILD)/$(1)_eco/6_final.gds $(BUILD)/$(1)_eco/reports/status_region.txt \
+  $(BUILD)/$(1)_eco/reports/status_region.png $(LYP_$(1)))
+
 .PHONY: $(1)_eco-final
-$(1)_eco-final: $(BUILD)/$(1)_eco/1_synth.v $(BUILD)/$(1)_eco/6_final.gds $(BUILD)/$(1)_eco/reports/routed.png
+$(1)_eco-final: $(BUILD)/$(1)_eco/1_synth.v $(BUILD)/$(1)_eco/6_final.gds $(BUILD)/$(1)_eco/reports/routed.png \
+  $(BUILD)/$(1)_eco/reports/status_region.png
 endef
 
 $(foreach kit,$(KITS),$(eval $(call kit_eco,$(kit))))

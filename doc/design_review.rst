@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through
 it. Each finding below has the case that fails without its fix, and the
 specification carries the fix. Findings O concern ordinary operation, L
 limits, errors and mode changes, and B the budgets. Findings S come from a
-second review of the plan.
+second review of the plan, and findings E from the review of the plan for
+release 1.2, which corrects STATUS by an ECO on release 1.1's layout.
 
 Findings
 --------
@@ -207,6 +208,39 @@ Findings
      - ``+test=reset_apb_transfer`` at both kits' clock ratios and at 1.35
        ``clk`` periods: ``apb_rst_n`` in each ``clk`` cycle of a
        configuration load and of an accumulator read
+   * - E1
+     - high
+     - The correction is made in ``rtl/``. make then no longer rebuilds
+       release 1.1's database, and the base levels' ``rtl`` and ``equiv``
+       checks compare release 1.1's layout with RTL that it does not
+       implement.
+     - ``rtl/``, ``tb/`` and every flow stage stay as in release 1.1. The
+       correction is a patch in ``eco/``, which make applies to a copy under
+       ``build/eco/source``. The ECO levels' design files list the copy, and
+       their reference netlist is the copy's synthesis.
+     - Run release-10: the base levels are built from the unchanged sources
+       and signed off, and the ECO levels' ``equiv`` and ``rtl`` pass
+       against the patched copy
+   * - E2
+     - medium
+     - The base is rebuilt in the release run. Any drift from release 1.1
+       (an input that changed unnoticed, another tool state) would put the
+       ECO on a start that was never released.
+     - The release run signs the base off as well, and every figure of its
+       report.json is compared with release-9's.
+     - Run release-10, base figures against release-9 in
+       ``runs/eco_status.rst``
+   * - E3
+     - medium
+     - The ECO's cells share the prefix ``eco_`` of the timing ECO's repair
+       cells, and fill taken out and put back is counted with them, so the
+       size of the correction can't be read from the layout.
+     - The ECO's instances and nets start with ``eco_status_``. The stage
+       writes its own lists of cells (gate, diodes and fill) and of nets,
+       and the records give sign-off's ``cells_added`` with fill counted
+       apart. The ECO levels' goals bound the frozen figures.
+     - Run release-10, frozen figures and the stage's lists in
+       ``runs/eco_status.rst``
 
 Lesser doubts
 -------------

@@ -3,23 +3,32 @@ Cumbres-TISC integration notes
 
 Cumbres-TISC is a flat hard block, one per converter channel, with a notch at
 its southwest corner that holds the converter's clock-phase generator. The
-same RTL is delivered on two kits:
+same RTL is delivered on two kits. Release 1.2 is release 1.1's layout with
+one ECO that corrects STATUS.CONFIGURED, and the chip takes the ECO levels'
+views:
 
 .. list-table::
    :header-rows: 1
 
    * - Product
      - Level
+     - Views
      - Status
      - Run
    * - ASAP7, ``clk`` 1.125 GHz, ``apb_clk`` 200 MHz
-     - ``tisc_asap7``
+     - ``tisc_asap7_eco``
+     - ``handoff/asap7_eco/``
      - signed off
-     - release-9
+     - release-10
    * - IHP SG13G2, ``clk`` 183 MHz, ``apb_clk`` 50 MHz
-     - ``tisc_sg13g2``
+     - ``tisc_sg13g2_eco``
+     - ``handoff/sg13g2_eco/``
      - signed off
-     - release-9
+     - release-10
+
+Release 1.1's levels, ``tisc_asap7`` and ``tisc_sg13g2`` with their views in
+``handoff/asap7/`` and ``handoff/sg13g2/``, are rebuilt and signed off in the
+same run and stay as the ECO's start.
 
 In both products the cell, the LEF macro and the netlist module are named
 ``tisc``. Ports, registers and their behaviour are given in the Cumbres-TISC
@@ -27,7 +36,22 @@ interface specification, and sizes, budgets and the floorplan in the
 Cumbres-TISC specification. Every figure below names the run that produced
 it. Our own measurements on the views were made by ``make handoff`` on the
 final databases of run release-9, a ``make signoff`` from a clean clone,
-whose layouts and figures equal those of release-8.
+whose layouts and figures equal those of release-8. Run release-10 repeats
+them on the ECO levels.
+
+Changes in release 1.2
+----------------------
+
+For software, STATUS.CONFIGURED now reads 1 only while the ``clk`` side is
+configured and no resend of the defaults is owed or in flight, so it is 1
+exactly when an accumulator read is accepted. Release 1.1 read STATUS as
+0x3 after ``apb_rst_n`` alone until the resend had been acknowledged, and in
+the last cycles of every resend. Software that waits for STATUS to read 0x2
+(CONFIGURED = 1, BUSY = 0) after a reset, as the bring-up below does, needs
+no change with either release. Software that took CONFIGURED alone as leave
+to read the accumulators is only correct with release 1.2.
+
+VIEWS_CHANGED_PLACEHOLDER
 
 Hand-off views
 --------------

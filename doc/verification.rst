@@ -559,6 +559,15 @@ and 13885, after ``rst_n`` alone at 2276 and 10805, and after ``apb_rst_n``
 alone at 5598 and 13885. Release 1.1 thus also reads 0x3 during the resend
 after ``rst_n`` alone, which the release 1.1 bench does not check.
 
+Sign-off's gate-level runs repeat the bench's twelve runs, which leave out
+``reset_minimum`` and ``reset_clock_stop``. ``make checks-KIT_eco`` therefore
+runs those two tests at seed 1 on the ECO level's final netlist, the one that
+the scan flush writes from the database, with the kit's cells from Liberty and
+every variable random at the start (``scripts/reset_random.py --netlist``).
+The same runs with the patched bench on release 1.1's ASAP7 netlist fail on
+STATUS reading 0x3 during the resends, and ``make checks-bad`` keeps that as
+a bad case. Run release-10 gives the results on both ECO levels.
+
 What is not covered
 -------------------
 

@@ -59,7 +59,8 @@ proc is_buffer {inst} {
 
 # ROUTING
 # Only the nets that the patch touched have no wires. The router keeps every other wire unless it
-# must move it, and the tree is held as in the timing ECO.
+# must move it, and the tree is held as in the timing ECO. These steps repeat that ECO's route,
+# whose script stays frozen with release 1.1.
 if {$step eq "route"} {
   open_eco_database $build/status_placed.odb
   set block [ord::get_db_block]
@@ -180,7 +181,7 @@ if {$step eq "report"} {
   # A window round the new gate, with the gate's own box on the second line.
   set gate [[ord::get_db_block] findInst ${prefix}gate]
   set box [$gate getBBox]
-  set half [expr {$kit eq "asap7" ? 4.0 : 30.0}]
+  set half [expr {$kit eq "asap7" ? 4.0 : 20.0}]
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   set channel [open $reports/status_region.txt w]
