@@ -1,3 +1,4 @@
+import re
 import sys
 
 import klayout.db as db
@@ -30,6 +31,22 @@ properties.frame_color = 0xFF0000
 properties.dither_pattern = 0
 properties.name = "new gate"
 view.insert_layer(view.end_layers(), properties)
+
+COLOURS = [0x808080, 0x1f5fbf, 0xd03030, 0x209040, 0xe08000, 0x8040c0]
+
+# Only the signal routing layers are drawn (on ASAP7 up to M4, below the grid), so that the new
+# wires show over the cells.
+routing = re.compile(r"^\s*\d+\s*/\s*0\s+(M[1-4]|V[0-3]) |^(Metal|Via)\d\.drawing|^new gate$")
+layer = view.begin_layers()
+while not layer.at_end():
+    node = layer.current().dup()
+    node.visible = bool(routing.search(node.name))
+    metal = re.search(r"(M|Metal)(\d)\b", node.name)
+    if node.visible and metal:
+        node.fill_color = node.frame_color = COLOURS[int(metal.group(2)) % len(COLOURS)]
+        node.dither_pattern = 5
+    view.set_layer_properties(layer, node)
+    layer.next()
 
 view.max_hier()
 view.zoom_box(db.DBox(*window))
