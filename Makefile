@@ -278,9 +278,13 @@ $(foreach kit,$(KITS),$(eval $(call eco_signoff,$(kit))))
 .PHONY: power-sources signoff
 power-sources: $(foreach kit,$(KITS),sources-$(kit))
 
-# The four levels side by side. An ECO level starts once its base's layout is final.
+# The base levels side by side, then the ECO levels. With all four at once, the two ASAP7 routing
+# checks took the machine's 47 GB and the kernel stopped one of them.
 signoff:
-	$(MAKE) -j4 -k --no-print-directory signoff-asap7 signoff-sg13g2 signoff-asap7_eco signoff-sg13g2_eco
+	@failed=0; \
+	$(MAKE) -j2 -k --no-print-directory signoff-asap7 signoff-sg13g2 || failed=1; \
+	$(MAKE) -j2 -k --no-print-directory signoff-asap7_eco signoff-sg13g2_eco || failed=1; \
+	exit $$failed
 
 # HAND-OFF
 include handoff.mk
