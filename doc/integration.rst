@@ -51,14 +51,23 @@ the last cycles of every resend. Software that waits for STATUS to read 0x2
 no change with either release. Software that took CONFIGURED alone as leave
 to read the accumulators is only correct with release 1.2.
 
-VIEWS_CHANGED_PLACEHOLDER
+The ECO levels' views keep the base's file names. Against release 1.1's
+views, the abstracts, the ASAP7 supplement and the SDC files are unchanged.
+Every Liberty model changes, in the cell area (one gate more) and in table
+values of the APB inputs, by at most 0.24 ps on ASAP7 (``apb_paddr``) and
+25 ps on IHP (``apb_paddr[6]`` at the slow corner), measured by comparing
+the models of run release-10 value by value. The GDS, the netlists and the SPEF
+carry the new gate and its wires. The chip must therefore read the models
+and the GDS from ``handoff/KIT_eco/`` and the build of the ECO level.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds every view of both kits from the signed-off
 database ``build/KIT/6_final.odb`` into ``build/handoff/KIT/``, runs the
-hand-off test, and then copies the text views into ``handoff/KIT/``.
+hand-off test, and then copies the text views into ``handoff/KIT/``. It does
+the same for each ECO level, from ``build/KIT_eco/6_final.odb`` into
+``build/handoff/KIT_eco/`` and ``handoff/KIT_eco/``.
 
 .. list-table::
    :header-rows: 1

@@ -675,3 +675,83 @@ output folder, side by side, in about 17 minutes::
 Lock, rebuilt (16 and 15 views) and record (19 figures within 2% of
 ``runs/signoff.csv``) passed on both. ``.ci/run`` on a clean clone of 97a247d
 with an empty HOME ended with exit code 0 after 14.5 minutes.
+
+Run release-10 and release 1.2
+------------------------------
+
+Release 1.2 adds the STATUS ECO (``runs/eco_status.rst``) and changes
+nothing that release 1.1's flow stages read. Run release-10 was made in one
+clone and build folder, in these steps:
+
+- ``make signoff RECORD=1`` from a clean clone at a14105d (release 1.1's
+  sources and scripts) with an empty build folder, started at 03:11. It
+  built both base layouts, both kits side by side at four threads each, and
+  signed them off. It ended at 05:45 with no failed target (IHP 38 minutes
+  in detailed routing and 11 in the timing ECO, ASAP7 80 and 28). The
+  ``make handoff`` that was to follow it was not run.
+- While its signoff runs were under way, the clone was brought to b337128,
+  which adds the ECO. ``make sg13g2_eco-final`` ran at 04:15 on the finished
+  IHP database, and ``make asap7_eco-final`` at 05:18 on the ASAP7 one.
+  ``make handoff-views-KIT_eco`` then built the ECO levels' views. The ASAP7
+  ones were committed in df39fff. The IHP ones, built from the same ECO on
+  release-9's database in our working build, were already in b337128 and
+  came out equal. df39fff also changes the region picture's script, so only
+  that picture was drawn again at df39fff.
+- ``make signoff RECORD=1`` at df39fff ran the four levels side by side. The
+  routing check of ``tisc_asap7`` stopped with ``openroad exited with -9``
+  when the two ASAP7 routing checks ran together, because the machine ran
+  out of memory. We stopped that pass and changed ``make signoff`` to run
+  the base levels and then the ECO levels, two at a time (25e2980).
+- ``make signoff RECORD=1`` and ``make handoff`` at 25e2980, started at
+  06:17. Every flow and ECO stage was up to date by the content of its
+  inputs, so this pass ran only the signoff runs, our checks and the
+  hand-off test, the hand-off views of all four levels being up to date too.
+  The interrupted pass had already drawn the region pictures again.
+
+The first step's sign-off lines were::
+
+   SIGNOFF PASS tisc_asap7: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+   SIGNOFF PASS tisc_sg13g2: 29 passed; not applicable: frozen, macros, levels, faults, record
+
+Every figure of both report.json files equals release-9's, the RTL
+simulation time aside, ``runs/signoff.csv`` came out unchanged, and the final
+DEF of each kit equals release-9's line by line apart from its date. The
+layouts are therefore those of release 1.0 and 1.1.
+
+The ECO stage took 11 minutes on IHP and 34 on ASAP7 (19 of them in
+detailed routing). ``runs/eco_status.rst`` gives what it changed.
+
+The last pass's ``make signoff RECORD=1`` ended with exit code 0 after one
+hour, the base levels taking 28 minutes and the ECO levels 31::
+
+   SIGNOFF PASS tisc_asap7: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+   SIGNOFF PASS tisc_sg13g2: 29 passed; not applicable: frozen, macros, levels, faults, record
+   SIGNOFF PASS tisc_asap7_eco: 29 passed; not applicable: macros, antenna, levels, faults, record
+   SIGNOFF PASS tisc_sg13g2_eco: 30 passed; not applicable: macros, levels, faults, record
+
+The base levels' figures again equal release-9's. The ECO levels' frozen
+check, ``equiv`` against the patched copy's synthesis and ``rtl`` against
+the patched RTL passed, and the rebuilt check passed with 16 views on ASAP7
+and 15 on IHP, so the committed ECO views are the ones that this run gives.
+``runs/signoff.csv`` gained the ECO levels' rows and kept the base ones. Our
+own checks passed on all four levels, the gate-level reset runs on the ECO
+levels included (``doc/verification.rst``).
+
+``make handoff`` followed with exit code 0 after six minutes, the views of
+all four levels being up to date. The hand-off test passed on every level at
+every corner and in both modes, with no optimism anywhere. On the ECO levels
+the largest pessimism was within a few hundredths of a picosecond of the
+base's, for example::
+
+   asap7_eco SS func: 8092 boundary checks at 4 points, largest optimism 0.00000 ps, largest pessimism 2.90225 ps (main m_axis_tdata[13] hold rise at point halfway), bound 2.96643 ps
+   sg13g2_eco slow_1p08V_125C func: 8092 boundary checks at 4 points, largest optimism 0.00000 ns, largest pessimism 0.00738 ns (main m_axis_tdata[13] hold rise at point halfway), bound 0.00771 ns
+
+The copied text views came out unchanged on all four levels. ``make
+checks-bad`` ran in the same clone afterwards and refused every bad case, the
+new one included: the patched bench on release 1.1's ASAP7 netlist failed
+with STATUS reading 0x3 after ``rst_n`` alone and after ``apb_rst_n``.
+
+Not checked by this run: the ECO stage in CI, the worst shift paths that
+moved on the ECO levels, and the reset runs from a random start at more
+seeds than one on the netlists. The reset runs on the RTL ran in CI, not in
+``make signoff``.

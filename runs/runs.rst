@@ -370,11 +370,52 @@ before detailed routing. Area is the cell area of the placed design.
      - 0
      - 1.084 mm2, 67,815 cells
      - `Make signoff runs <release_runs.rst>`_
+   * - release-10
+     - ASAP7
+     - make signoff from a clean clone, base level of release 1.2, SIGNOFF PASS
+     - +38.4 ps (signoff, func, SS)
+     - 0
+     - +3.3 ps (FF)
+     - 0
+     - none beyond stock classes
+     - 8,383 um2, 60,187 cells
+     - `Make signoff runs <release_runs.rst>`_
+   * - release-10
+     - IHP
+     - make signoff from a clean clone, base level of release 1.2, SIGNOFF PASS
+     - +0.031 ns (signoff, func, slow)
+     - 0
+     - +0.014 ns (fast)
+     - 0
+     - 0
+     - 1.084 mm2, 67,815 cells
+     - `Make signoff runs <release_runs.rst>`_
+   * - release-10
+     - ASAP7
+     - STATUS ECO on the base, ECO level, SIGNOFF PASS
+     - +38.4 ps (signoff, func, SS)
+     - 0
+     - +3.3 ps (FF)
+     - 0
+     - none beyond stock classes
+     - 8,383 um2, 60,188 cells
+     - `STATUS ECO <eco_status.rst>`_
+   * - release-10
+     - IHP
+     - STATUS ECO on the base, ECO level, SIGNOFF PASS
+     - +0.031 ns (signoff, func, slow)
+     - 0
+     - +0.014 ns (fast)
+     - 0
+     - 0
+     - 1.084 mm2, 67,816 cells
+     - `STATUS ECO <eco_status.rst>`_
 
 "Not kept" marks a figure that the run printed but that was not saved before
 the next run replaced its reports. The placed pictures of place-repair are
 ``asap7_placed.png`` and ``sg13g2_placed.png``, the routed pictures of
 release-2 and release-3 are ``asap7_routed.png`` and ``sg13g2_routed.png``,
-and the final cells by unit, the same in release-7, release-8 and release-9, are
-``asap7_units.png`` and ``sg13g2_units.png``. The reference model's loop
-studies are in the ``model_*.txt`` excerpts.
+and the final cells by unit, the same in release-7 to release-10, are
+``asap7_units.png`` and ``sg13g2_units.png``. The STATUS ECO's regions in
+release-10 are ``asap7_eco_region.png`` and ``sg13g2_eco_region.png``. The
+reference model's loop studies are in the ``model_*.txt`` excerpts.
