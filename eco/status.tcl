@@ -207,9 +207,10 @@ set block [ord::get_db_block]
 set registers u_control/u_apb_registers
 
 # READ DATA CONES
-# Each bit of apb_prdata is a register whose D pin is fed by a cone of gates. CONFIGURED is the
-# only field that reaches bit 1 and no other bit, so the pin to patch is the one at which the
-# synchronized flag enters the cone of bit 1 through a gate that no other bit's cone holds.
+# Each bit of apb_prdata is a register whose D pin is fed by a cone of gates. The synchronized
+# flag reaches every bit through the accumulator error and bit 1 alone through STATUS, so the pin
+# to patch is the one at which it enters the cone of bit 1 through a gate that no other bit's cone
+# holds.
 set read_data_registers {}
 foreach inst [$block getInsts] {
   if {[string first "$registers/apb_prdata" [$inst getName]] == 0 && [[$inst getMaster] isSequential]} {

@@ -19,11 +19,10 @@ Cone and patched pin
 --------------------
 
 Each bit of ``apb_prdata`` is a register whose D pin is fed by a cone of
-gates. The accumulator error gates every bit, so ``configured_sync`` enters
-all 32 cones. CONFIGURED is the only field of any register at bit 1 that
-reaches no other bit, so the stage takes the pin at which ``configured_sync``
-enters the cone of bit 1 through a gate that no other bit's cone holds, and
-stops unless there is exactly one.
+gates. ``configured_sync`` reaches all 32 cones through the accumulator
+error, and the cone of bit 1 alone through STATUS. The stage therefore takes
+the pin at which ``configured_sync`` enters the cone of bit 1 through a gate
+that no other bit's cone holds, and stops unless there is exactly one.
 
 .. list-table::
    :header-rows: 1
@@ -94,8 +93,7 @@ ASAP7 and 17.771 ns on IHP at the slow corner, and the hold slack 131 ps and
 
 No antenna diode was needed on IHP. The gate, its net and its fill carry the
 prefix ``eco_status_``. The four touched nets lost their wires and were
-routed again, and the router rewrote the nets listed as rewritten to make
-room. The clock tree nets kept their wires.
+routed again, and the router also rewrote the nets listed as rewritten. The clock tree nets kept their wires.
 
 .. image:: asap7_eco_region.png
    :width: 400

@@ -755,3 +755,27 @@ Not checked by this run: the ECO stage in CI, the worst shift paths that
 moved on the ECO levels, and the reset runs from a random start at more
 seeds than one on the netlists. The reset runs on the RTL ran in CI, not in
 ``make signoff``.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is commit 6d4f642, which adds this run's records to 25e2980. In
+the release-10 clone, brought to 6d4f642, ``signoff run --release`` ran on
+the four levels against the release-10 databases and views, each with its
+own output folder, the two IHP levels and ``tisc_asap7`` side by side and
+``tisc_asap7_eco`` after ``tisc_asap7``, from 07:26 to 07:59::
+
+   SIGNOFF PASS tisc_asap7: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS tisc_sg13g2: 30 passed; not applicable: frozen, macros, levels, faults
+   SIGNOFF PASS tisc_asap7_eco: 30 passed; not applicable: macros, antenna, levels, faults
+   SIGNOFF PASS tisc_sg13g2_eco: 31 passed; not applicable: macros, levels, faults
+
+Lock, rebuilt (16 views on ASAP7, 15 on IHP) and record (19 figures within 2%
+of ``runs/signoff.csv``) passed on all four, and frozen on the ECO levels.
+``.ci/run`` on a clean clone of 6d4f642 with an empty HOME ended with exit
+code 0 after 20.5 minutes, while the release runs shared the machine.
+
+A later commit corrects the comment in ``eco/status.tcl`` that gives the
+reason for the pin's choice (it said that CONFIGURED was the only field at
+bit 1). Its content hash changes, so ``make signoff`` at that commit runs the
+ECO stage again, which we did not do.
