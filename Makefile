@@ -160,47 +160,42 @@ final:
 
 # PROJECT CHECKS
 # Our own scripts for the targets that signoff does not measure, on each level's final layout.
-# Every script runs, and the target fails if any of them failed. The gate-level reset check
-# simulates the netlist that the scan flush writes, and check_targets reads the bench log of
-# the level's last signoff run, so signoff runs first.
-# An ECO level (KIT_eco) is checked with its kit's settings, and its RTL reset check reads the
-# patched copy that eco-source writes.
+# Every script runs, and the target fails if any of them failed. The gate-level checks simulate
+# the netlist that the scan flush writes, and check_targets reads the bench log of the level's
+# last signoff run, so signoff runs first.
 CHECKS_OUT := $(BUILD)/checks
-CHECKS_LEVELS := $(KITS) $(addsuffix _eco,$(KITS))
 ODB_PYTHON := openroad -python -exit
-kit_of = $(firstword $(subst _, ,$(1)))
 
 # $(1) level
 LAYOUT_CHECK_asap7 = $(ODB_PYTHON) scripts/check_layout.py $(BUILD)/$(1)/6_final.odb
 LAYOUT_CHECK_sg13g2 = $(PYTHON_EXE) scripts/check_layout.py $(BUILD)/$(1)/6_final.gds
 
-# Sign-off's gate-level runs leave out the reset tests of the bench, so the ECO levels run two of
-# them on the final netlist.
-# $(1) level, $(2) kit
+# Sign-off's gate-level runs leave out the reset tests of the bench, so two of them run on the
+# final netlist.
+# $(1) kit
 reset_gates = python3 scripts/reset_random.py $(CHECKS_OUT)/$(1)/reset_gates --netlist $(CHECKS_OUT)/$(1)/scan_flush/netlist.v \
-  --kits $(2) --seeds 1 --tests reset_minimum reset_clock_stop --rtl $$(ECO_SOURCE)/rtl --tb $$(ECO_SOURCE)/tb --threads $(THREADS)
+  --kits $(1) --seeds 1 --tests reset_minimum reset_clock_stop --threads $(THREADS)
 
-# $(1) level, $(2) kit
-define level_checks
+# $(1) kit
+define kit_checks
 .PHONY: checks-$(1)
-checks-$(1):$(if $(filter %_eco,$(1)), eco-source)
+checks-$(1):
 	@rm -rf $(CHECKS_OUT)/$(1) && mkdir -p $(CHECKS_OUT)/$(1)
 	@failed=0; \
 	$(ODB_PYTHON) scripts/scan_flush.py $(BUILD)/$(1)/6_final.odb $(CHECKS_OUT)/$(1)/scan_flush --threads $(THREADS) || failed=1; \
-	python3 scripts/reset_xcheck.py $(2) $(CHECKS_OUT)/$(1)/reset_rtl$(if $(filter %_eco,$(1)), --rtl $$(ECO_SOURCE)/rtl) || failed=1; \
-	python3 scripts/reset_xcheck.py $(2) $(CHECKS_OUT)/$(1)/reset_netlist --netlist $(CHECKS_OUT)/$(1)/scan_flush/netlist.v || failed=1; \
-	$(if $(filter %_eco,$(1)),$(call reset_gates,$(1),$(2)) || failed=1;) \
-	$(call LAYOUT_CHECK_$(2),$(1)) || failed=1; \
-	python3 scripts/check_targets.py $(BUILD)/$(1)/6_final.odb flow/$(2)/config.mk $(BUILD)/signoff/tisc_$(1) || failed=1; \
+	python3 scripts/reset_xcheck.py $(1) $(CHECKS_OUT)/$(1)/reset_rtl || failed=1; \
+	python3 scripts/reset_xcheck.py $(1) $(CHECKS_OUT)/$(1)/reset_netlist --netlist $(CHECKS_OUT)/$(1)/scan_flush/netlist.v || failed=1; \
+	$(call reset_gates,$(1)) || failed=1; \
+	$(call LAYOUT_CHECK_$(1),$(1)) || failed=1; \
+	python3 scripts/check_targets.py $(BUILD)/$(1)/6_final.odb flow/$(1)/config.mk $(BUILD)/signoff/tisc_$(1) || failed=1; \
 	exit $$$$failed
 endef
 
-$(foreach level,$(CHECKS_LEVELS),$(eval $(call level_checks,$(level),$(call kit_of,$(level)))))
+$(foreach kit,$(KITS),$(eval $(call kit_checks,$(kit))))
 
 # Each script must refuse a damaged input with the line named below. The cases start from the
-# placed databases, as the floorplan check's case does. The gate-level reset case runs the ECO's
-# bench on release 1.1's ASAP7 netlist, which the base level's checks write, so it follows
-# make signoff.
+# placed databases, as the floorplan check's case does. The gate-level reset case simulates the
+# netlist of the reset check's own case, a flop of apb_pslverr without its reset.
 BAD := $(CHECKS_OUT)/bad
 
 # $(1) command, $(2) name of its log in $(BAD)
@@ -229,15 +224,13 @@ checks-bad: ci-place
 	python3 tests/cases/targets_latency_missing.py $(BAD)/signoff
 	@$(call refused,python3 scripts/check_targets.py $(BUILD)/asap7/3_4_detail.odb flow/asap7/config.mk $(BAD)/signoff --placed,latency_missing)
 	@grep "FAIL latency: .* has no line 'FIGURE latency_cycles N'" $(BAD)/latency_missing.log
-	$(MAKE) --no-print-directory eco-source
-	@$(call refused,python3 scripts/reset_random.py $(BAD)/reset_gates --netlist $(CHECKS_OUT)/asap7/scan_flush/netlist.v \
-	  --kits asap7 --seeds 1 --tests reset_minimum --rtl $(ECO_SOURCE)/rtl --tb $(ECO_SOURCE)/tb --threads $(THREADS),reset_gates)
-	@grep "FAIL asap7 seed 1 reset_minimum: STATUS reads 00000003" $(BAD)/reset_gates.log
+	@$(call refused,python3 scripts/reset_random.py $(BAD)/reset_gates --netlist $(BAD)/pslverr_without_reset.v \
+	  --kits asap7 --seeds 1 --tests reset_minimum --threads $(THREADS),reset_gates)
+	@grep "FAIL asap7 seed 1 reset_minimum: " $(BAD)/reset_gates.log
 	@echo "checks-bad: every bad case was refused"
 
 # SIGN-OFF
-# Both kits to GDS and through the STATUS ECO, then the hand-off views, the sign-off command and
-# our own checks on each level. Every step runs, and the target fails at the end if any of them failed.
+# Both kits to GDS, then the hand-off views, the sign-off command and our own checks on each kit. Every step runs, and the target fails at the end if any of them failed.
 # The IR feed points are committed, because every signoff run reads the configuration. They
 # are remade here from the final layouts, and git shows any change. RECORD=1 writes the run's
 # figures to runs/signoff.csv.
@@ -260,36 +253,15 @@ endef
 
 $(foreach kit,$(KITS),$(eval $(call kit_signoff,$(kit))))
 
-# An ECO level reads its base's feed points, since the ECO leaves the grid alone.
-define eco_signoff
-.PHONY: signoff-$(1)_eco
-signoff-$(1)_eco: $(1)_eco-final
-	@failed=0; \
-	$(MAKE) --no-print-directory handoff-views-$(1)_eco || failed=1; \
-	signoff run signoff/tisc_$(1)_eco.toml -j $(THREADS) $(if $(filter 1,$(RECORD)),--record) \
-	  --out $(BUILD)/signoff/tisc_$(1)_eco > $(BUILD)/signoff_$(1)_eco.log 2>&1 || failed=1; \
-	tail -n 40 $(BUILD)/signoff_$(1)_eco.log; \
-	$(MAKE) --no-print-directory checks-$(1)_eco || failed=1; \
-	exit $$$$failed
-endef
-
-$(foreach kit,$(KITS),$(eval $(call eco_signoff,$(kit))))
-
 .PHONY: power-sources signoff
 power-sources: $(foreach kit,$(KITS),sources-$(kit))
 
-# The base levels side by side, then the ECO levels. With all four at once, the two ASAP7 routing
-# checks took the machine's 47 GB and the kernel stopped one of them.
 signoff:
-	@failed=0; \
-	$(MAKE) -j2 -k --no-print-directory signoff-asap7 signoff-sg13g2 || failed=1; \
-	$(MAKE) -j2 -k --no-print-directory signoff-asap7_eco signoff-sg13g2_eco || failed=1; \
-	exit $$failed
+	$(MAKE) -j2 -k --no-print-directory signoff-asap7 signoff-sg13g2
 
 # HAND-OFF
 include handoff.mk
 include reset.mk
-include eco.mk
 
 # CI
 # Sign-off's function checks on the sources, its early checks on each placed database,
@@ -307,19 +279,10 @@ ci-function:
 	signoff run signoff/tisc_asap7.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_asap7
 	signoff run signoff/tisc_sg13g2.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_sg13g2
 	$(MAKE) --no-print-directory reset-random
-	$(MAKE) --no-print-directory eco-source
-	signoff run signoff/tisc_asap7_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_asap7_eco
-	signoff run signoff/tisc_sg13g2_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_sg13g2_eco
-	$(MAKE) --no-print-directory reset-random-eco
 
-# CI places no ECO level, since the ECO starts from a routed base, so those levels' early checks
-# read the patched copy's synthesized netlist.
 ci-early: ci-place
 	signoff run signoff/tisc_asap7.toml --early $(BUILD)/asap7/3_4_detail.odb --out $(CI_OUT)/early_asap7
 	signoff run signoff/tisc_sg13g2.toml --early $(BUILD)/sg13g2/3_4_detail.odb --out $(CI_OUT)/early_sg13g2
-	$(MAKE) -j2 --no-print-directory asap7_eco-synth sg13g2_eco-synth THREADS=4
-	signoff run signoff/tisc_asap7_eco.toml --early $(BUILD)/asap7_eco/1_synth.v --out $(CI_OUT)/early_asap7_eco
-	signoff run signoff/tisc_sg13g2_eco.toml --early $(BUILD)/sg13g2_eco/1_synth.v --out $(CI_OUT)/early_sg13g2_eco
 
 ci-floorplan: ci-place
 	@mkdir -p $(CI_OUT)
@@ -338,8 +301,7 @@ help:
 	@echo "                  repair stitch detail report groute cts timing route detail_route eco finish gds"
 	@echo "make place        both kits through placement and a global-route estimate, side by side"
 	@echo "make final        both kits to GDS, side by side"
-	@echo "make signoff      both kits to GDS and through the ECO, then signoff run and the project checks"
-	@echo "                  on the four levels;"
+	@echo "make signoff      both kits to GDS, then signoff run and the project checks on each kit;"
 	@echo "                  RECORD=1 also writes runs/signoff.csv"
 	@echo "make checks-KIT   the project checks on one kit's final layout; checks-bad runs their bad cases"
 	@echo "make handoff      after make signoff: LEF abstract, Liberty per corner, SDC, netlists, SPEF and"
@@ -347,10 +309,6 @@ help:
 	@echo "                  text views copied to handoff/KIT;"
 	@echo "                  handoff-bad runs the test's bad cases"
 	@echo "make reset-random reset tests from a random start; reset-random-bad runs their bad case,"
-	@echo "                  reset-random-eco runs them on the ECO's patched copy"
-	@echo "make eco-final    the STATUS ECO on both kits' final layouts: patched copy, its synthesis,"
-	@echo "                  eco/status.tcl, GDS and pictures in build/KIT_eco"
-	@echo "make signoff-KIT_eco, checks-KIT_eco, handoff-KIT_eco  the same as for the base level"
 	@echo "make ci           the test command: model tests, sign-off function checks, ci-place, early checks,"
 	@echo "                  floorplan check"
 	@echo "SCAN=0            leaves scan replacement and stitching out, and the reports say so"

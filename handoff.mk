@@ -1,12 +1,9 @@
 # HAND-OFF VIEWS
-# Each level's views come from its final database, $(BUILD)/LEVEL/6_final.odb. make signoff builds
+# Each kit's views come from its final database, $(BUILD)/KIT/6_final.odb. make signoff builds
 # them ahead of the signoff run, which compares the committed text views with them. Text views
-# are copied into handoff/LEVEL/ once the hand-off test has passed, and git shows any change.
-# GDS, netlists and SPEF stay in $(BUILD)/handoff/LEVEL/.
-# An ECO level (KIT_eco) is timed and modelled as its kit, and its views keep the kit's file
-# names, so that the chip takes either level's views without other changes.
+# are copied into handoff/KIT/ once the hand-off test has passed, and git shows any change.
+# GDS, netlists and SPEF stay in $(BUILD)/handoff/KIT/.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_LEVELS := $(KITS) $(addsuffix _eco,$(KITS))
 HANDOFF_CORNERS_asap7 := SS TT FF
 HANDOFF_CORNERS_sg13g2 := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_UNITS_asap7 := ps fF
@@ -29,24 +26,24 @@ MODEL_RANGES_sg13g2 := MODEL_CLOCK_SLEWS="0.02 0.08 0.15" MODEL_DATA_SLEWS="0.02
   MODEL_LOADS="0.002 0.005 0.01 0.015 0.02 0.03 0.05 0.1 0.2" MODEL_TYPICAL="$(MODEL_TYPICAL_sg13g2)" MODEL_SLEW_LIMIT=2.5074 \
   MODEL_RESOLUTION=0.00002
 
-# $(1) level
-HANDOFF_ENV = KIT=$(call kit_of,$(1)) TISC_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) HANDOFF_DB=$(BUILD)/$(1)/6_final.odb \
-  $(MODEL_RANGES_$(call kit_of,$(1)))
+# $(1) kit
+HANDOFF_ENV = KIT=$(1) TISC_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) HANDOFF_DB=$(BUILD)/$(1)/6_final.odb \
+  $(MODEL_RANGES_$(1))
 HANDOFF_OPENROAD = openroad -no_init -threads $(THREADS) -exit
 
-# $(1) level, $(2) the test's own variables
+# $(1) kit, $(2) the test's own variables
 HANDOFF_TEST = cd $(HANDOFF)/$(1)/test && $(HANDOFF_ENV) BUILD_DIR=$(HANDOFF)/$(1)/test HANDOFF_DIR=$(HANDOFF)/$(1) $(2) \
   $(HANDOFF_OPENROAD) $(ROOT)/scripts/handoff_test.tcl
 
-# $(1) level, $(2) the test's own variables
+# $(1) kit, $(2) the test's own variables
 HANDOFF_ANTENNA_TEST = cd $(HANDOFF)/$(1)/test && $(HANDOFF_ENV) BUILD_DIR=$(HANDOFF)/$(1)/test HANDOFF_DIR=$(HANDOFF)/$(1) $(2) \
   $(HANDOFF_OPENROAD) $(ROOT)/scripts/handoff_antenna_test.tcl
 
 # The corners and modes are characterised, and the flat block timed, in sessions side by side.
-# $(1) level, $(2) log name, $(3) command, which reads CORNER and MODE
+# $(1) kit, $(2) log name, $(3) command, which reads CORNER and MODE
 define in_parallel
 mkdir -p $(HANDOFF)/$(1)/logs; echo "$(1) handoff $(2): running for every corner and mode"; jobs=""; \
-for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS_$(call kit_of,$(1))); do \
+for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS_$(1)); do \
   ( export CORNER=$$$$corner MODE=$$$$mode; $(3) ) > $(HANDOFF)/$(1)/logs/$(2)_$$$${corner}_$$$$mode.log 2>&1 & \
   jobs="$$$$jobs $$$${corner}_$$$$mode:$$$$!"; \
 done; done; \
@@ -58,7 +55,7 @@ done; \
 test $$$$failed = 0
 endef
 
-# $(1) level, $(2) log name, $(3) command
+# $(1) kit, $(2) log name, $(3) command
 define handoff_step
 mkdir -p $(HANDOFF)/$(1)/logs; echo "$(1) handoff $(2): running"; \
 if ! ( $(3) ) > $(HANDOFF)/$(1)/logs/$(2).log 2>&1; then \
@@ -66,18 +63,18 @@ if ! ( $(3) ) > $(HANDOFF)/$(1)/logs/$(2).log 2>&1; then \
 fi
 endef
 
-# $(1) level, $(2) kit
-HANDOFF_INPUTS = $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.gds $(COMMON) $(CORNERS) flow/$(2)/settings.tcl \
-  $(sort $(wildcard flow/scripts/handoff_*)) constraints/tisc_$(2)_func.sdc constraints/tisc_$(2)_shift.sdc
+# $(1) kit
+HANDOFF_INPUTS = $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.gds $(COMMON) $(CORNERS) flow/$(1)/settings.tcl \
+  $(sort $(wildcard flow/scripts/handoff_*)) constraints/tisc_$(1)_func.sdc constraints/tisc_$(1)_shift.sdc
 
 # The views are built again only when the content of their inputs changes, as a flow stage is.
-# $(1) level, $(2) kit
-define level_handoff
+# $(1) kit
+define kit_handoff
 .PHONY: handoff-views-$(1) handoff-build-views-$(1) handoff-test-$(1) handoff-$(1)
 handoff-views-$(1):
 	@test -f $(BUILD)/$(1)/6_final.odb -a -f $(BUILD)/$(1)/6_final.gds || \
 	  { echo "$(1) handoff: no final database in $(BUILD)/$(1), run make $(1)-final first"; exit 1; }
-	@mkdir -p $(HANDOFF) && sha256sum $(call HANDOFF_INPUTS,$(1),$(2)) | sha256sum > $(HANDOFF)/$(1)_views.hash
+	@mkdir -p $(HANDOFF) && sha256sum $(call HANDOFF_INPUTS,$(1)) | sha256sum > $(HANDOFF)/$(1)_views.hash
 	@if cmp -s $(HANDOFF)/$(1)_views.hash $(HANDOFF)/$(1)/views.done; then \
 	  echo "$(1) handoff: views up to date"; \
 	else \
@@ -86,15 +83,15 @@ handoff-views-$(1):
 
 handoff-build-views-$(1):
 	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
-	@cp $(BUILD)/$(1)/6_final.gds $(HANDOFF)/$(1)/tisc_$(2).gds
+	@cp $(BUILD)/$(1)/6_final.gds $(HANDOFF)/$(1)/tisc_$(1).gds
 	@$(call handoff_step,$(1),views,cd $(HANDOFF)/$(1) && $(HANDOFF_ENV) BUILD_DIR=$(HANDOFF)/$(1) \
 	  $(HANDOFF_OPENROAD) $(ROOT)/flow/scripts/handoff_views.tcl)
 	@$(call handoff_step,$(1),abstract,openroad -python -exit $(ROOT)/flow/scripts/handoff_abstract.py \
-	  $(BUILD)/$(1)/6_final.odb $(HANDOFF)/$(1)/tisc_$(2)_raw.lef $(HANDOFF)/$(1)/tisc_$(2).lef $(call HANDOFF_SUPPLEMENT_$(2),$(1)))
+	  $(BUILD)/$(1)/6_final.odb $(HANDOFF)/$(1)/tisc_$(1)_raw.lef $(HANDOFF)/$(1)/tisc_$(1).lef $(call HANDOFF_SUPPLEMENT_$(1),$(1)))
 	@$(call handoff_step,$(1),sdc,for mode in func shift; do \
-	  $(PYTHON_EXE) $(ROOT)/flow/scripts/handoff_sdc.py $(ROOT)/constraints/tisc_$(2)_$$$$mode.sdc \
-	  $(HANDOFF)/$(1)/tisc_$(2)_references.txt $(HANDOFF)/$(1)/tisc_$(2)_$$$$mode.sdc --units "$(HANDOFF_UNITS_$(2))" \
-	  --typical "$(MODEL_TYPICAL_$(2))" || exit 1; done)
+	  $(PYTHON_EXE) $(ROOT)/flow/scripts/handoff_sdc.py $(ROOT)/constraints/tisc_$(1)_$$$$mode.sdc \
+	  $(HANDOFF)/$(1)/tisc_$(1)_references.txt $(HANDOFF)/$(1)/tisc_$(1)_$$$$mode.sdc --units "$(HANDOFF_UNITS_$(1))" \
+	  --typical "$(MODEL_TYPICAL_$(1))" || exit 1; done)
 	@cd $(HANDOFF)/$(1) && $(call in_parallel,$(1),model,$(HANDOFF_ENV) BUILD_DIR=$(HANDOFF)/$(1) \
 	  $(HANDOFF_OPENROAD) $(ROOT)/flow/scripts/handoff_model.tcl)
 	@echo "$(1) handoff: views in $(HANDOFF)/$(1)"
@@ -108,7 +105,7 @@ handoff-test-$(1):
 	grep -h "^FAIL\|^PASS\|^supply" $(HANDOFF)/$(1)/logs/test_notch.log | sed "s/^/$(1) /"; \
 	( $(call HANDOFF_ANTENNA_TEST,$(1)) ) > $(HANDOFF)/$(1)/logs/test_antenna.log 2>&1 || failed=1; \
 	grep -h "^FAIL\|^PASS" $(HANDOFF)/$(1)/logs/test_antenna.log | sed "s/^/$(1) /"; \
-	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS_$(2)); do \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS_$(1)); do \
 	  ( $(call HANDOFF_TEST,$(1),SIDE=abstract CORNER=$$$$corner MODE=$$$$mode) ) > $(HANDOFF)/$(1)/logs/test_$$$${corner}_$$$$mode.log 2>&1 \
 	    || failed=1; \
 	  grep -h "^FAIL\|^PASS\|^$$$$corner $$$$mode:" $(HANDOFF)/$(1)/logs/test_$$$${corner}_$$$$mode.log | sed "s/^/$(1) /"; \
@@ -118,19 +115,17 @@ handoff-test-$(1):
 
 handoff-$(1): handoff-views-$(1) .WAIT handoff-test-$(1)
 	@mkdir -p $(ROOT)/handoff/$(1)
-	@cd $(HANDOFF)/$(1) && cp $(HANDOFF_COMMITTED_$(2)) tisc_$(2)_func.sdc tisc_$(2)_shift.sdc \
-	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS_$(2)),tisc_$(2)_$(corner)_$(mode)_late.lib \
-	  tisc_$(2)_$(corner)_$(mode)_early.lib)) $(ROOT)/handoff/$(1)/
+	@cd $(HANDOFF)/$(1) && cp $(HANDOFF_COMMITTED_$(1)) tisc_$(1)_func.sdc tisc_$(1)_shift.sdc \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS_$(1)),tisc_$(1)_$(corner)_$(mode)_late.lib \
+	  tisc_$(1)_$(corner)_$(mode)_early.lib)) $(ROOT)/handoff/$(1)/
 	@echo "$(1) handoff: text views copied to handoff/$(1)"
 endef
 
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_handoff,$(level),$(call kit_of,$(level)))))
+$(foreach kit,$(KITS),$(eval $(call kit_handoff,$(kit))))
 
-# Base levels, then ECO levels
 .PHONY: handoff
 handoff:
 	$(MAKE) -j2 --no-print-directory handoff-asap7 handoff-sg13g2 THREADS=4
-	$(MAKE) -j2 --no-print-directory handoff-asap7_eco handoff-sg13g2_eco THREADS=4
 
 # BAD HAND-OFF INPUTS
 # The hand-off test must refuse each damaged view with the line named below, and on nothing

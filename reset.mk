@@ -1,19 +1,13 @@
 # RESETS FROM A RANDOM START
 # The bench is built with every variable random at the start, and each kit's clocks run the reset
 # tests under several seeds. reset-random-bad must see a copy of the RTL refused whose OVERRIDE
-# registers keep their skew values through reset. reset-random-eco runs the patched copy of the
-# STATUS ECO, bench included.
+# registers keep their skew values through reset.
 RESET_OUT := $(BUILD)/reset
 RESET_SEEDS ?= 1 2 3 4
 
-.PHONY: reset-random reset-random-eco reset-random-bad
+.PHONY: reset-random reset-random-bad
 reset-random:
 	python3 scripts/reset_random.py $(RESET_OUT)/rtl --seeds $(RESET_SEEDS) --threads $(THREADS)
-
-reset-random-eco:
-	$(MAKE) --no-print-directory eco-source
-	python3 scripts/reset_random.py $(RESET_OUT)/eco --rtl $(ECO_SOURCE)/rtl --tb $(ECO_SOURCE)/tb \
-	  --seeds $(RESET_SEEDS) --threads $(THREADS)
 
 reset-random-bad:
 	@mkdir -p $(BAD)

@@ -1,132 +1,0 @@
-include = ["signoff/tisc_sg13g2.limits.toml", "signoff/tisc_sg13g2.sources.toml"]
-design = "designs/tisc_sg13g2_eco.json"
-
-[files]
-synth = "build/sg13g2_eco/1_synth.v"
-odb = "build/sg13g2_eco/6_final.odb"
-gds = "build/sg13g2_eco/6_final.gds"
-
-# STATUS ECO ON RELEASE 1.1
-# Every cell of release 1.1's layout stays where it is, and the tree, the pins and the outline are kept.
-[frozen]
-start = "build/sg13g2/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-# One gate, and at most one antenna diode for each of the four nets that it touches. Fill is
-# not counted.
-[[goal]]
-figure = "cells_added"
-max = 5
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/tisc_sg13g2_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tisc_sg13g2_shift.sdc"]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flow swaps flops for scan flops and stitches the chains after synthesis"
-
-# RESETS
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "asserted asynchronously, released by the two-stage reset synchronizer on clk"
-
-[[crossing]]
-scheme = "reset"
-from = ["apb_rst_n"]
-modes = ["func"]
-reason = "asserted asynchronously, released by two-stage reset synchronizers on apb_clk and on clk; the clk one blocks configuration loads while the APB registers reset"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses both reset synchronizers, and the tester holds the resets still while shifting"
-
-# CONFIGURATION HANDSHAKE
-[[crossing]]
-scheme = "synchroniser"
-from = ["*config_request"]
-reason = "configuration request, synchronized on clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["*config_acknowledge"]
-reason = "configuration acknowledge, synchronized on apb_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["*configured"]
-reason = "CONFIGURED flag of the clk side, synchronized on apb_clk"
-
-[[crossing]]
-scheme = "qualified"
-from = ["*reg_run", "*reg_offset_en", "*reg_skew_en", "*reg_latency", "*reg_offset_shift", "*reg_skew_shift",
-        "*reg_min_slope", "*reg_seed", "*reg_offset_ovr", "*reg_skew_ovr", "*reg_offset_value", "*reg_skew_value"]
-reason = "APB registers held still from the request until the acknowledge falls, loaded into the clk copy through a gate that the synchronized request opens"
-
-# ACCUMULATOR READ
-[[crossing]]
-scheme = "synchroniser"
-from = ["*read_request"]
-reason = "accumulator read request, synchronized on clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["*read_acknowledge"]
-reason = "accumulator read acknowledge, synchronized on apb_clk"
-
-[[crossing]]
-scheme = "qualified"
-from = ["*read_skew", "*read_lane"]
-reason = "read address held still by the APB side while the request is high, taken through the read-hold gate that the synchronized request opens"
-
-[[crossing]]
-scheme = "qualified"
-from = ["*read_hold_value", "*read_hold_valid"]
-reason = "read-hold register, held still until the next request and taken by the APB side on the synchronized acknowledge"
-
-# UNREAD INPUTS
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
-reason = "every register is a 32-bit word, so the two low address bits are not decoded, and the interface ignores the protection type"
-
-# HAND-OFF VIEWS
-[[rebuilt]]
-committed = "handoff/sg13g2_eco/tisc_sg13g2.lef"
-built = "build/handoff/sg13g2_eco/tisc_sg13g2.lef"
-
-[[rebuilt]]
-committed = "handoff/sg13g2_eco/tisc_sg13g2_*_late.lib"
-built = "build/handoff/sg13g2_eco/tisc_sg13g2_*_late.lib"
-
-[[rebuilt]]
-committed = "handoff/sg13g2_eco/tisc_sg13g2_*_early.lib"
-built = "build/handoff/sg13g2_eco/tisc_sg13g2_*_early.lib"
-
-[[rebuilt]]
-committed = "handoff/sg13g2_eco/tisc_sg13g2_func.sdc"
-built = "build/handoff/sg13g2_eco/tisc_sg13g2_func.sdc"
-
-[[rebuilt]]
-committed = "handoff/sg13g2_eco/tisc_sg13g2_shift.sdc"
-built = "build/handoff/sg13g2_eco/tisc_sg13g2_shift.sdc"
