@@ -13,6 +13,8 @@ BUILD := $(ROOT)/build
 RTL_FILES ?= $(ROOT)/rtl/tisc_pkg.sv $(filter-out %/tisc_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
 SDC_asap7 ?= $(ROOT)/constraints/tisc_asap7_func.sdc
 SDC_sg13g2 ?= $(ROOT)/constraints/tisc_sg13g2_func.sdc
+SDC_SHIFT_asap7 ?= $(ROOT)/constraints/tisc_asap7_shift.sdc
+SDC_SHIFT_sg13g2 ?= $(ROOT)/constraints/tisc_sg13g2_shift.sdc
 
 # CELLS BARRED
 # The ASAP7 platform sets its own list over the design's, so the flop without a scan twin is barred
@@ -62,7 +64,8 @@ $(4): $(BUILD)/$(1)/hash/$(2)
 $(1)-$(2): $(4)
 endef
 
-OPENROAD = cd $(BUILD)/$(1) && KIT=$(1) BUILD_DIR=$(BUILD)/$(1) TISC_ROOT=$(ROOT) SDC_FUNC=$(SDC_$(1)) DONT_USE="$(DONT_USE_$(1))" \
+OPENROAD = cd $(BUILD)/$(1) && KIT=$(1) BUILD_DIR=$(BUILD)/$(1) TISC_ROOT=$(ROOT) SDC_FUNC=$(SDC_$(1)) SDC_SHIFT=$(SDC_SHIFT_$(1)) \
+  DONT_USE="$(DONT_USE_$(1))" \
   SCAN=$(SCAN) FLOW_HOME=$(FLOW_HOME) NETLIST=$(BUILD)/$(1)/1_synth.v REPORTS_DIR=$(BUILD)/$(1)/reports \
   openroad -no_init -threads $(THREADS) -exit $(ROOT)/flow/scripts/$(2).tcl
 
@@ -107,22 +110,22 @@ $(call stage,$(1),report,$(BUILD)/$(1)/3_4_detail.odb $(COMMON) flow/$(1)/settin
 $(call stage,$(1),groute,$(BUILD)/$(1)/3_4_detail.odb $(COMMON) flow/$(1)/settings.tcl flow/scripts/groute.tcl,\
   $(BUILD)/$(1)/3_5_global_route.odb,$(call OPENROAD,$(1),groute))
 
-$(call stage,$(1),cts,$(BUILD)/$(1)/3_4_detail.odb $(COMMON) $(CORNERS) flow/$(1)/settings.tcl flow/scripts/cts.tcl,\
+$(call stage,$(1),cts,$(BUILD)/$(1)/3_4_detail.odb $(COMMON) $(CORNERS) flow/$(1)/settings.tcl flow/scripts/cts.tcl $(SDC_$(1)),\
   $(BUILD)/$(1)/4_1_cts.odb,$(call OPENROAD,$(1),cts))
 
-$(call stage,$(1),timing,$(BUILD)/$(1)/4_1_cts.odb $(COMMON) $(CORNERS) flow/$(1)/settings.tcl flow/scripts/timing.tcl,\
+$(call stage,$(1),timing,$(BUILD)/$(1)/4_1_cts.odb $(COMMON) $(CORNERS) flow/$(1)/settings.tcl flow/scripts/timing.tcl $(SDC_$(1)) $(SDC_SHIFT_$(1)),\
   $(BUILD)/$(1)/4_2_timing.odb,$(call OPENROAD,$(1),timing))
 
-$(call stage,$(1),route,$(BUILD)/$(1)/4_2_timing.odb $(COMMON) $(CORNERS) flow/$(1)/settings.tcl flow/scripts/route.tcl,\
+$(call stage,$(1),route,$(BUILD)/$(1)/4_2_timing.odb $(COMMON) $(CORNERS) flow/$(1)/settings.tcl flow/scripts/route.tcl $(SDC_$(1)),\
   $(BUILD)/$(1)/5_1_route.odb,$(call OPENROAD,$(1),route))
 
-$(call stage,$(1),detail_route,$(BUILD)/$(1)/5_1_route.odb $(COMMON) $(CORNERS) flow/$(1)/settings.tcl flow/scripts/detail_route.tcl,\
+$(call stage,$(1),detail_route,$(BUILD)/$(1)/5_1_route.odb $(COMMON) $(CORNERS) flow/$(1)/settings.tcl flow/scripts/detail_route.tcl $(SDC_$(1)),\
   $(BUILD)/$(1)/5_2_detail_route.odb,$(call OPENROAD,$(1),detail_route))
 
-$(call stage,$(1),eco,$(BUILD)/$(1)/5_2_detail_route.odb $(COMMON) $(CORNERS) flow/$(1)/settings.tcl flow/scripts/eco.tcl,\
+$(call stage,$(1),eco,$(BUILD)/$(1)/5_2_detail_route.odb $(COMMON) $(CORNERS) flow/$(1)/settings.tcl flow/scripts/eco.tcl $(SDC_$(1)),\
   $(BUILD)/$(1)/5_3_eco.odb,$(call OPENROAD,$(1),eco))
 
-$(call stage,$(1),finish,$(BUILD)/$(1)/5_3_eco.odb $(COMMON) $(CORNERS) flow/$(1)/settings.tcl flow/scripts/finish.tcl,\
+$(call stage,$(1),finish,$(BUILD)/$(1)/5_3_eco.odb $(COMMON) $(CORNERS) flow/$(1)/settings.tcl flow/scripts/finish.tcl $(SDC_$(1)),\
   $(BUILD)/$(1)/6_final.odb,$(call OPENROAD,$(1),finish))
 
 $(call stage,$(1),gds,$(BUILD)/$(1)/6_final.odb flow/scripts/gds.py,$(BUILD)/$(1)/6_final.gds,\
@@ -135,8 +138,13 @@ $(call stage,$(1),unit_picture,$(BUILD)/$(1)/6_final.odb flow/scripts/unit_pictu
   openroad -python -exit $(ROOT)/flow/scripts/unit_picture.py $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/reports/units.png \
   "$(if $(filter asap7,$(1)),ASAP7,IHP SG13G2)")
 
+$(call stage,$(1),clock_picture,$(BUILD)/$(1)/4_1_cts.odb flow/scripts/clock_picture.py,$(BUILD)/$(1)/reports/clock_tree.png,\
+  openroad -python -exit $(ROOT)/flow/scripts/clock_picture.py $(BUILD)/$(1)/4_1_cts.odb $(BUILD)/$(1)/reports/clock_tree.png \
+  "$(if $(filter asap7,$(1)),ASAP7,IHP SG13G2)" "clock tree stage")
+
 .PHONY: $(1)-final
-$(1)-final: $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/reports/routed.png $(BUILD)/$(1)/reports/units.png
+$(1)-final: $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/reports/routed.png $(BUILD)/$(1)/reports/units.png \
+  $(BUILD)/$(1)/reports/clock_tree.png
 
 .PHONY: $(1)-place
 $(1)-place: $(1)-report .WAIT $(1)-groute
@@ -170,6 +178,15 @@ ODB_PYTHON := openroad -python -exit
 LAYOUT_CHECK_asap7 = $(ODB_PYTHON) scripts/check_layout.py $(BUILD)/$(1)/6_final.odb
 LAYOUT_CHECK_sg13g2 = $(PYTHON_EXE) scripts/check_layout.py $(BUILD)/$(1)/6_final.gds
 
+# Sign-off's clock-pin slew bar at the typical corner, in ps, which the clock slew check applies
+# at that corner besides the SDC's own limit at every corner
+CLOCK_SLEW_BAR_asap7 := 60
+CLOCK_SLEW_BAR_sg13g2 := 150
+
+# $(1) kit, $(2) database, $(3) output folder
+clock_slew = python3 scripts/check_clock_slew.py --kit $(1) --odb $(2) --parasitics $(BUILD)/signoff/tisc_$(1)/parasitics \
+  --out $(3) --typical-bar $(CLOCK_SLEW_BAR_$(1))
+
 # Sign-off's gate-level runs leave out the reset tests of the bench, so two of them run on the
 # final netlist.
 # $(1) kit
@@ -186,6 +203,7 @@ checks-$(1):
 	python3 scripts/reset_xcheck.py $(1) $(CHECKS_OUT)/$(1)/reset_rtl || failed=1; \
 	python3 scripts/reset_xcheck.py $(1) $(CHECKS_OUT)/$(1)/reset_netlist --netlist $(CHECKS_OUT)/$(1)/scan_flush/netlist.v || failed=1; \
 	$(call reset_gates,$(1)) || failed=1; \
+	$(call clock_slew,$(1),$(BUILD)/$(1)/6_final.odb,$(CHECKS_OUT)/$(1)/clock_slew) || failed=1; \
 	$(call LAYOUT_CHECK_$(1),$(1)) || failed=1; \
 	python3 scripts/check_targets.py $(BUILD)/$(1)/6_final.odb flow/$(1)/config.mk $(BUILD)/signoff/tisc_$(1) || failed=1; \
 	exit $$$$failed
@@ -195,7 +213,8 @@ $(foreach kit,$(KITS),$(eval $(call kit_checks,$(kit))))
 
 # Each script must refuse a damaged input with the line named below. The cases start from the
 # placed databases, as the floorplan check's case does. The gate-level reset case simulates the
-# netlist of the reset check's own case, a flop of apb_pslverr without its reset.
+# netlist of the reset check's own case, a flop of apb_pslverr without its reset. The clock slew
+# case reads the final ASAP7 layout and sign-off's parasitics, so it follows make signoff.
 BAD := $(CHECKS_OUT)/bad
 
 # $(1) command, $(2) name of its log in $(BAD)
@@ -227,6 +246,9 @@ checks-bad: ci-place
 	@$(call refused,python3 scripts/reset_random.py $(BAD)/reset_gates --netlist $(BAD)/pslverr_without_reset.v \
 	  --kits asap7 --seeds 1 --tests reset_minimum --threads $(THREADS),reset_gates)
 	@grep "FAIL asap7 seed 1 reset_minimum: " $(BAD)/reset_gates.log
+	$(ODB_PYTHON) tests/cases/clock_slew_weak_leaf.py $(BUILD)/asap7/6_final.odb $(BAD)/weak_leaf.odb
+	@$(call refused,$(call clock_slew,asap7,$(BAD)/weak_leaf.odb,$(BAD)/clock_slew),clock_slew)
+	@grep -E "FAIL SS func clk: .* \(HB1xp67_ASAP7_75t_R\), over the SDC limit" $(BAD)/clock_slew.log
 	@echo "checks-bad: every bad case was refused"
 
 # SIGN-OFF

@@ -3,6 +3,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# Sign-off's clock-pin slew bar at the typical corner, carried to the slow corner by the leaf
+# buffers' ratio less a margin, so that the tree is built to meet the bar at the slow corner
+set_max_transition -clock_path 85 [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

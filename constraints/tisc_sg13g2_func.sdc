@@ -3,6 +3,9 @@ create_clock -name clk -period 5.464 [get_ports clk]
 create_clock -name apb_clk -period 20 [get_ports apb_clk]
 set_clock_uncertainty -setup 0.165 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+# Sign-off's clock-pin slew bar at the typical corner, carried to the slow corner by the leaf
+# buffers' ratio less a margin, so that the tree is built to meet the bar at the slow corner
+set_max_transition -clock_path 0.20 [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

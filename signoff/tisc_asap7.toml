@@ -114,3 +114,14 @@ built = "build/handoff/asap7/tisc_asap7_func.sdc"
 [[rebuilt]]
 committed = "handoff/asap7/tisc_asap7_shift.sdc"
 built = "build/handoff/asap7/tisc_asap7_shift.sdc"
+
+# RELEASE 1.3 GOALS
+# The clock network at most 80% of release 1.2's 8.52 mW, and the whole block
+# below release 1.2's 40.39 mW, both on the bench's workload at the typical corner
+[[goal]]
+figure = "clock_power_mw"
+max = 6.8
+
+[[goal]]
+figure = "power_mw"
+max = 40.39

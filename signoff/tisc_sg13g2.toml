@@ -110,3 +110,14 @@ built = "build/handoff/sg13g2/tisc_sg13g2_func.sdc"
 [[rebuilt]]
 committed = "handoff/sg13g2/tisc_sg13g2_shift.sdc"
 built = "build/handoff/sg13g2/tisc_sg13g2_shift.sdc"
+
+# RELEASE 1.3 GOALS
+# The clock network at most 60% of release 1.2's 44.89 mW, and the whole block
+# below release 1.2's 153.36 mW, both on the bench's workload at the typical corner
+[[goal]]
+figure = "clock_power_mw"
+max = 26.9
+
+[[goal]]
+figure = "power_mw"
+max = 153.36

@@ -96,14 +96,23 @@ set layer_adjustments {{M2 0.5} {M3 0.4} {M4 0.25} {M5 0.25} {M6 0.2} {M7 0.2}}
 set tree_layers M5-M6
 set tree_rule {-spacing *2}
 set tree_rc_layers {M5 M6}
-set tree_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set tree_root_buffer BUFx24_ASAP7_75t_L
-set cluster_size 20
-set cluster_diameter 40                 ;# um
-set buffer_distance 60                  ;# um
-set port_register_spread 44                ;# ps, 5% of the clk period, from the mean arrival at every corner
+set tree_clocks {clk apb_clk}
+set tree_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set tree_pins {A Y}
+set clock_gate_pins {{ICGx*_ASAP7_75t_* CLK GCLK}}
+set leaf_size 20                        ;# registers per leaf driver, about 25 fF with the wire
+set tree_fanout 10
+set gate_fanout 2
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_step 80                       ;# um between trunk repeaters
+set tree_slew_target {70 45}           ;# ps at SS for leaf drivers and the rest, under the SDC's clock-path limit of 85
+set port_register_spread 44             ;# ps, 5% of the clk period, from the mean arrival at every corner
 
-set gate_delay {}
+# Skew of a gate's registers after the free registers of their region, as gate pattern and skew
+set gate_skew {}
+# Skew of a region's free registers after the latest region, as region and skew
+set region_skew {}
 
 # TIMING REPAIR
 set setup_margin 5                      ;# ps

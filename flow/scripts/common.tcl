@@ -25,13 +25,16 @@ proc read_libraries {} {
   }
 }
 
-# A constraint that matches nothing stops the stage, because it would leave paths untimed.
+# A constraint that matches nothing stops the stage, because it would leave paths untimed. A
+# session reads the func SDC unless it names another one in sdc_file.
+set sdc_file $::env(SDC_FUNC)
+
 proc read_constraints {} {
-  with_output_to_variable log { read_sdc $::env(SDC_FUNC) }
+  with_output_to_variable log { read_sdc $::sdc_file }
   puts $log
   set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*not found} $log]
   if {$unmatched > 0} {
-    error "$unmatched objects of $::env(SDC_FUNC) match nothing"
+    error "$unmatched objects of $::sdc_file match nothing"
   }
   set_dont_use $::env(DONT_USE)
   source $::layer_rc

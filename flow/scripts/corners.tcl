@@ -14,6 +14,31 @@ proc read_libraries {} {
   }
 }
 
+# CLOCK GATES IN SHIFT MODE
+# ASAP7's ICG passes its clock only when ENA + !ENA * SE, and OpenSTA reads that condition as
+# false once SE is held at 1, so every register behind a gate is left unclocked in shift mode.
+# The gates are read from a run-time copy of the library without the condition, as sign-off
+# reads them.
+proc gate_copy {lib} {
+  if {![string match *asap7sc7p5t_SEQ_* $lib]} {
+    return $lib
+  }
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set count [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} $text {} text]
+  if {$count == 0} {
+    error "$lib has no clock gate condition to remove"
+  }
+  file mkdir $::build/liberty
+  set copy $::build/liberty/[file tail $lib]
+  set file [open $copy.[pid] w]
+  puts -nonewline $file $text
+  close $file
+  file rename -force $copy.[pid] $copy
+  return $copy
+}
+
 # The port budgets count from the mean clock arrival, so the SDC is read again once the clocks are
 # propagated and the tree has parasitics (none are estimated for an ideal clock's nets). Its input
 # delays then take a reference pin, which can't be replaced later in the session.
@@ -92,10 +117,52 @@ proc clock_lines {limit} {
           set spread [expr {max($spread, abs($time - $mean))}]
         }
       }
+      if {$spread > $limit} {
+        lappend ::spread_misses "$clock $corner"
+      }
       lappend lines [format "%-8s %-5s %6d registers, insertion %8.3f to %8.3f, mean %8.3f %s; %5d on port paths within %7.3f of the mean (limit %s)" \
         $clock $corner [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean $unit \
         $count $spread $limit]
     }
+  }
+  return $lines
+}
+
+# ARRIVALS BY REGION
+# The mean arrival of the free and the gated registers of each region, at each corner. The
+# caller names each region's registers by a procedure on the instance name, and gives the
+# registers behind a clock gate as a dictionary.
+proc region_lines {region_proc gated} {
+  set unit [sta::unit_scale_abbreviation time]s
+  set sums [dict create]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      set name [[sta::sta_to_db_inst [$pin instance]] getName]
+      set kind [expr {[dict exists $gated $name] ? "gated" : "free"}]
+      set region [$region_proc $name]
+      dict for {corner time} $corners {
+        dict lappend sums [list $clock $corner $region] $kind [sta::time_sta_ui $time]
+      }
+    }
+  }
+  set lines {}
+  foreach key [lsort [dict keys $sums]] {
+    lassign $key clock corner region
+    set line [format "%-8s %-5s %-10s" $clock $corner $region]
+    foreach kind {free gated} {
+      set values {}
+      foreach {entry_kind time} [dict get $sums $key] {
+        if {$entry_kind eq $kind} {
+          lappend values $time
+        }
+      }
+      if {[llength $values] == 0} {
+        append line [format " %5s %5d %8s" $kind 0 -]
+      } else {
+        append line [format " %5s %5d %8.3f" $kind [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+      }
+    }
+    lappend lines "$line $unit"
   }
   return $lines
 }

@@ -1,3 +1,5 @@
+source $::env(TISC_ROOT)/flow/scripts/corners.tcl
+
 # CORNERS
 # Sign-off's corner names, with the Liberty and the capacitance scale of each. Typical takes the
 # kit's nominal extraction.
@@ -33,28 +35,4 @@ proc read_corner_libraries {corners} {
       }
     }
   }
-}
-
-# ASAP7's ICG passes its clock only when ENA + !ENA * SE, and OpenSTA reads that condition as
-# false once SE is held at 1, so every register behind a gate is left unclocked in shift mode.
-# The gates are read from a run-time copy of the library without the condition, as sign-off
-# reads them.
-proc gate_copy {lib} {
-  if {![string match *asap7sc7p5t_SEQ_* $lib]} {
-    return $lib
-  }
-  set file [open $lib]
-  set text [read $file]
-  close $file
-  set count [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} $text {} text]
-  if {$count == 0} {
-    error "$lib has no clock gate condition to remove"
-  }
-  file mkdir $::build/liberty
-  set copy $::build/liberty/[file tail $lib]
-  set file [open $copy.[pid] w]
-  puts -nonewline $file $text
-  close $file
-  file rename -force $copy.[pid] $copy
-  return $copy
 }

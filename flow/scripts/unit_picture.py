@@ -22,7 +22,7 @@ if not os.path.isfile(database):
 # The first pattern that matches a cell's name sets its colour. Lanes and correctors
 # alternate between two shades, so that neighbouring bands can be told apart.
 UNITS = [
-    ("clock tree", r"^(?:clkbuf|delaybuf|clkload)", [0x202020]),
+    ("clock tree", r"^clock_", [0x202020]),
     ("lane bands 0 to 12", r"^g_lane\[(\d+)\]", [0x2c6cb0, 0x8dbbe8]),
     ("selector", r"^u_selector/", [0xf08c1c]),
     ("selection history", r"^u_history/", [0x8e5fc0]),

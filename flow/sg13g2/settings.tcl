@@ -70,25 +70,32 @@ set layer_adjustments {{Metal2 0.65} {Metal3 0.5} {Metal4 0.15} {Metal5 0.15}}
 
 # CLOCK TREE
 # Trunk and branches run on Metal4 and Metal5 at double width and spacing, leaves on the signal layers.
-# Liberty's fanout limit of 8 holds on clock nets too, so no cluster may be larger.
+# Liberty's fanout limit of 8 holds on clock nets too, so no driver of the tree has more loads.
 set tree_layers Metal4-Metal5
 set tree_rule {-width *2 -spacing *2}
 set tree_rc_layers {Metal4 Metal5}
-set tree_buffers {sg13g2_buf_8 sg13g2_buf_16}
-set tree_root_buffer sg13g2_buf_16
-set cluster_size 8
-set cluster_diameter 100                ;# um
-# At 100 um the tree had 17 levels and 2.34 ns of insertion, and its spread put the estimator's
-# update registers 0.37 ns after the lane accumulators they feed. At 300 um the mean insertion
-# is 1.68 ns and setup after repair went from -0.116 to +0.008 ns.
-set buffer_distance 300                 ;# um
-set port_register_spread 0.3               ;# ns, from the mean arrival at every corner
+set tree_clocks {clk apb_clk}
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_pins {A X}
+set clock_gate_pins {{sg13g2_slgcp_1 CLK GCLK}}
+set leaf_size 8
+set tree_fanout 8
+set gate_fanout 2
+set trunk_buffer sg13g2_buf_8
+set trunk_step 800                      ;# um between trunk repeaters
+set tree_slew_target {0.17 0.10}        ;# ns at the slow corner for leaf drivers and the rest, under the SDC's limit of 0.20
+set port_register_spread 0.3            ;# ns, from the mean arrival at every corner
 
-# The lane accumulators' gated branches arrive about 0.2 ns before the estimator's update
-# registers that feed them, and those paths missed setup at signoff by 0.08 ns. Each lane's
-# two accumulator gates get one buffer ahead of their clock pin. Paths out of the
-# accumulators had 0.32 ns to spare.
-set gate_delay {sg13g2_buf_2 CLK {g_lane*/u_offset_gate/gate g_lane*/u_skew_gate/gate}}
+# The estimator's updates reach the lane accumulators across the die and missed setup by 0.45 ns at
+# global route with the accumulators on time. Their gates are set 0.25 ns late, since paths out
+# of the accumulators had 0.32 ns to spare in release 1.2 and the gates take nothing else.
+set gate_skew {
+  g_lane*/u_offset_gate/gate 0.25
+  g_lane*/u_skew_gate/gate   0.25
+}
+# The path from lane_busy through the pick to the select registers is the tightest port path, and
+# the select registers' paths to sel_phase had over 1 ns to spare, so the selector is 0.1 ns late.
+set region_skew {selector 0.1}
 
 # TIMING REPAIR
 set setup_margin 0.03                   ;# ns

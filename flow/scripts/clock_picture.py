@@ -1,0 +1,737 @@
+import os
+import re
+import sys
+
+import klayout.db as kdb
+import klayout.lay as lay
+import odb
+
+
+def fail(text):
+    print(f"clock_picture: FAIL {text}")
+    sys.exit(1)
+
+
+if len(sys.argv) not in (4, 5):
+    fail("arguments are DATABASE PNG KIT [STAGE]")
+database, png_file, kit = sys.argv[1:4]
+if not os.path.isfile(database):
+    fail(f"there is no file {database}")
+if len(sys.argv) == 5:
+    stage = sys.argv[4]
+else:
+    stem = os.path.splitext(os.path.basename(database))[0]
+    match = re.search(r"\d+_\d+_([A-Za-z]\w*)$", stem)
+    stage = match[1] if match else stem
+
+# REGIONS
+# These follow the region patterns of cts.tcl, where the first match wins. The correctors are
+# not drawn in red as in the unit picture, because red marks the clock gates here.
+REGIONS = [
+    ("selector", [r"^u_selector/", r"^u_history/"], 0xe07b00),
+    ("estimator", [r"^u_backend/estimator/"], 0x8a5a44),
+    ("correctors", [r"^u_backend/"], 0x7b4fb8),
+    ("shuffle", [r"^u_shuffle/"], 0x2e9a2e),
+    ("lanes", [r"^g_lane"], 0x2c6cb0),
+    ("control", [r"."], 0xb39200),
+]
+REGION_NAMES = "|".join(name for name, _, _ in REGIONS)
+CLOCKS = ["clk", "apb_clk"]
+
+TRUNK_CELL = re.compile(r"^clock_(clk|apb_clk)_(?:spine_\d+|centre|branch_\w+_\d+)$")
+TOP_CELL = re.compile(rf"^clock_(clk|apb_clk)_({REGION_NAMES})_(?:pad\d+|balance\d+_\d+)$")
+TREE_CELL = re.compile(rf"^clock_(clk|apb_clk)_({REGION_NAMES})_l(\d+)_\d+$")
+DELAY_CELL = re.compile(r"^clock_.+_delay\d+_\d+$")
+SUBTREE_CELL = re.compile(r"^clock_.+_l(\d+)_\d+$")
+GATE_MASTER = re.compile(r"^(ICGx\w*_ASAP7_75t_\w+|sg13g2_slgcp_1)$")
+
+SKIPPED_TYPES = re.compile(r"^(CORE_SPACER|CORE_WELLTAP|ENDCAP)")
+SKIPPED_MASTERS = re.compile(r"fill|decap|tap", re.IGNORECASE)
+
+PIN_GROUPS = [
+    ("lane_data", r"^lane_data\[", 0x1d4f91),
+    ("lane_busy", r"^lane_busy\[", 0x00806e),
+    ("sel_phase", r"^sel_phase\[", 0xb85400),
+    ("m_axis", r"^m_axis_", 0xa01c1c),
+    ("APB", r"^apb_p", 0x6a6a00),
+    ("clk, rst", r"^(clk|apb_clk|rst_n|apb_rst_n)$", 0x000000),
+    ("scan", r"^(scan_|test_mode)", 0x6a2a9a),
+]
+OUTLINE_COLOUR = 0x303030
+NOTCH_COLOUR = 0x707070
+TEXT_COLOUR = 0x202020
+QUIET_COLOUR = 0x707070
+TRUNK_COLOUR = 0x000000
+APB_TRUNK_COLOUR = 0x1f4e5f
+GATE_COLOUR = 0xe41a1c
+GATED_COLOUR = 0xf08a8a
+
+# Sizes are in pixels of the picture as shown, about 800 wide, and the PNG is drawn at twice that.
+DIE_PIXELS = 460
+SCALE = 2
+
+
+def region_of(name):
+    for region, patterns, _ in REGIONS:
+        if any(re.search(pattern, name) for pattern in patterns):
+            return region
+
+
+def faint(colour, share):
+    channels = [(colour >> shift) & 0xff for shift in (16, 8, 0)]
+    channels = [round(255 - (255 - channel) * share) for channel in channels]
+    return (channels[0] << 16) | (channels[1] << 8) | channels[2]
+
+
+# DATABASE
+db = odb.dbDatabase.create()
+odb.read_db(db, database)
+if db.getChip() is None or db.getChip().getBlock() is None:
+    fail(f"{database} holds no design")
+block = db.getChip().getBlock()
+micron = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+die = kdb.Box(die.xMin(), die.yMin(), die.xMax(), die.yMax())
+
+notch = None
+for blockage in block.getBlockages():
+    box = blockage.getBBox()
+    box = kdb.Box(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    if box.left <= die.left and box.bottom <= die.bottom and box.area() > 0 and (notch is None or box.area() > notch.area()):
+        notch = box
+if notch is None:
+    fail("no placement blockage covers the southwest corner, so there is no notch to draw")
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def centre_of(inst):
+    box = inst.getBBox()
+    return kdb.Point((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+# CLOCK CELLS
+# Each cell gets its role from its name. The tree is then walked from each clock port, which
+# gives every cell its clock and the cell that drives it.
+nodes = {}
+for inst in block.getInsts():
+    name = plain(inst.getName())
+    is_gate = GATE_MASTER.match(inst.getMaster().getName()) is not None
+    if not name.startswith("clock_") and not is_gate:
+        continue
+    node = {"inst": inst, "name": name, "point": centre_of(inst), "clock": None, "region": None, "level": None}
+    if is_gate:
+        node["kind"], node["region"] = "gate", region_of(name)
+    elif match := TRUNK_CELL.match(name):
+        node["kind"], node["clock"] = "trunk", match[1]
+    elif match := TOP_CELL.match(name):
+        node["kind"], node["clock"], node["region"] = "top", match[1], match[2]
+    elif match := TREE_CELL.match(name):
+        node["kind"], node["clock"], node["region"], node["level"] = "tree", match[1], match[2], int(match[3])
+    elif DELAY_CELL.match(name):
+        node["kind"] = "delay"
+    elif match := SUBTREE_CELL.match(name):
+        node["kind"], node["level"] = "subtree", int(match[1])
+    else:
+        node["kind"] = "other"
+    nodes[name] = node
+if not any(node["kind"] != "gate" for node in nodes.values()):
+    fail(f"{database} holds no clock_ cells")
+if not any(node["kind"] == "trunk" for node in nodes.values()):
+    fail(f"{database} has clock_ cells but no trunk (spine, centre or branch)")
+
+# The tap is the top level of a region's own tree.
+tops = {}
+for node in nodes.values():
+    if node["kind"] == "tree":
+        key = (node["clock"], node["region"])
+        if key not in tops or node["level"] > tops[key]["level"]:
+            tops[key] = node
+taps = set(id(node) for node in tops.values())
+
+# TREE WALK
+ports = {}
+nets = []
+depths = {}
+for clock in CLOCKS:
+    bterm = block.findBTerm(clock)
+    if bterm is None or bterm.getNet() is None:
+        continue
+    pins = [pin.getBBox() for pin in bterm.getBPins()]
+    if not pins:
+        continue
+    port = kdb.Point((pins[0].xMin() + pins[0].xMax()) // 2, (pins[0].yMin() + pins[0].yMax()) // 2)
+    ports[clock] = port
+    waiting = [(bterm.getNet(), {"name": clock, "kind": "port", "point": port, "clock": clock, "region": None, "level": None}, 0)]
+    seen = set()
+    while waiting:
+        net, driver, depth = waiting.pop()
+        if net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        loads, sinks = [], []
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            node = nodes.get(plain(inst.getName()))
+            if node is None:
+                sinks.append(centre_of(inst))
+                continue
+            node["clock"], node["parent"] = clock, driver
+            node["gate"] = driver if driver["kind"] == "gate" else driver.get("gate")
+            node["tap"] = node if id(node) in taps else driver.get("tap")
+            if node["kind"] == "subtree":
+                node["region"] = driver["region"]
+            loads.append(node)
+            for output in inst.getITerms():
+                if output.isOutputSignal() and output.getNet() is not None:
+                    waiting.append((output.getNet(), node, depth + 1))
+        nets.append((driver, loads))
+        if sinks:
+            driver["sinks"] = sinks
+            depths.setdefault(clock, []).append(depth)
+if not ports:
+    fail(f"{database} has no placed clk or apb_clk port")
+unreached = [node["name"] for node in nodes.values() if "parent" not in node and node["kind"] != "gate"]
+
+# A delay buffer belongs to the region of the gate below it.
+for node in nodes.values():
+    if node["kind"] == "gate":
+        above = node.get("parent")
+        while above is not None and above["kind"] == "delay":
+            above["region"] = node["region"]
+            above = above.get("parent")
+
+# PICTURE SET-UP
+layout = kdb.Layout()
+layout.dbu = 1.0 / micron
+top = layout.create_cell(block.getName())
+pixel = die.width() / DIE_PIXELS
+layers = []
+
+
+def layer(colour):
+    layers.append(colour)
+    return layout.layer(len(layers), 0)
+
+
+def shape(index, item):
+    top.shapes(index).insert(item)
+
+
+# CELLS
+# Every cell is a faint box tinted by its region, so that a tap can be judged against the
+# registers it serves. The clock cells themselves stay grey.
+tint_layers = {region: layer(faint(colour, 0.22)) for region, _, colour in REGIONS}
+clock_cell_layer = layer(faint(0x808080, 0.35))
+cell_count = 0
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if not inst.isPlaced() or SKIPPED_TYPES.match(master.getType()) or SKIPPED_MASTERS.search(master.getName()):
+        continue
+    name = plain(inst.getName())
+    index = clock_cell_layer if name in nodes else tint_layers[region_of(name)]
+    box = inst.getBBox()
+    shape(index, kdb.Box(box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    cell_count += 1
+
+# TEXT
+generator = kdb.TextGenerator.default_generator()
+
+
+def glyphs_of(string, size):
+    # The font cell is 0.8 um high at a magnification of one.
+    return generator.text(string, layout.dbu, size * pixel / micron / 0.8)
+
+
+def text(string, size, x, y, index, align="center", vertical=False):
+    glyphs = glyphs_of(string, size)
+    width = glyphs.bbox().width()
+    height = round(0.7 * size * pixel)
+    if vertical:
+        glyphs.transform(kdb.Trans(kdb.Trans.R90))
+        box = kdb.Box(-height, 0, 0, width)
+    else:
+        box = kdb.Box(0, 0, width, height)
+    shift_x = {"left": x - box.left, "right": x - box.right}.get(align, x - box.center().x)
+    if vertical:
+        shift_y = {"left": y - box.bottom, "right": y - box.top}.get(align, y - box.center().y)
+    else:
+        shift_y = y - box.center().y
+    move = kdb.Trans(round(shift_x), round(shift_y))
+    shape(index, glyphs.transformed(move))
+    return box.transformed(move)
+
+
+def ring(box, width, index):
+    outline = kdb.Region(box) - kdb.Region(box.enlarged(-round(width), -round(width)))
+    shape(index, outline)
+
+
+# NOTCH
+notch_hatch = layer(0xb0b0b0)
+notch_outline = layer(NOTCH_COLOUR)
+notch_text = layer(NOTCH_COLOUR)
+ring(notch, 1.5 * pixel, notch_outline)
+
+# DIE OUTLINE
+outline = layer(OUTLINE_COLOUR)
+ring(die, 1.5 * pixel, outline)
+
+# PINS
+# Each port is a tick pointing out of the core, on the die edges or on the notch walls.
+tolerance = round(0.1 * micron)
+tick = round(7 * pixel)
+tick_width = round(1 * pixel)
+sides = {"north": [], "south": [], "west": [], "east": [], "notch north": [], "notch east": []}
+pin_layers = {name: layer(colour) for name, _, colour in PIN_GROUPS}
+pin_text = {name: layer(colour) for name, _, colour in PIN_GROUPS}
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    name = bterm.getName()
+    group = next((group for group, pattern, _ in PIN_GROUPS if re.match(pattern, name)), None)
+    if group is None:
+        group = re.sub(r"\[\d+\]$", "", name)
+    if group not in pin_layers:
+        pin_layers[group] = layer(TEXT_COLOUR)
+        pin_text[group] = pin_layers[group]
+    for pin in bterm.getBPins():
+        if pin.getPlacementStatus() == "NONE":
+            continue
+        box = pin.getBBox()
+        x, y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+        if abs(box.yMin() - notch.top) <= tolerance and box.xMax() <= notch.right + tolerance:
+            sides["notch north"].append((x, group))
+            mark = kdb.Box(x - tick_width // 2, notch.top - tick, x + tick_width // 2, notch.top)
+        elif abs(box.xMin() - notch.right) <= tolerance and box.yMax() <= notch.top + tolerance:
+            sides["notch east"].append((y, group))
+            mark = kdb.Box(notch.right - tick, y - tick_width // 2, notch.right, y + tick_width // 2)
+        elif box.xMin() - die.left <= tolerance:
+            sides["west"].append((y, group))
+            mark = kdb.Box(die.left - tick, y - tick_width // 2, die.left, y + tick_width // 2)
+        elif die.right - box.xMax() <= tolerance:
+            sides["east"].append((y, group))
+            mark = kdb.Box(die.right, y - tick_width // 2, die.right + tick, y + tick_width // 2)
+        elif die.top - box.yMax() <= tolerance:
+            sides["north"].append((x, group))
+            mark = kdb.Box(x - tick_width // 2, die.top, x + tick_width // 2, die.top + tick)
+        elif box.yMin() - die.bottom <= tolerance:
+            sides["south"].append((x, group))
+            mark = kdb.Box(x - tick_width // 2, die.bottom - tick, x + tick_width // 2, die.bottom)
+        else:
+            continue
+        shape(pin_layers[group], mark)
+
+# PIN LABELS
+# Consecutive pins of one group along a side form a run, and each run gets a bracket and
+# a label. Labels that would overlap are spread apart as a cluster round their runs, and a
+# label that ends up off its own run gets a bent leader back to it.
+label_size = 13
+gap = round(3 * pixel)
+lift = round(8 * pixel)
+band = tick + gap + lift + round(0.8 * label_size * pixel)
+edges = {
+    "north": (die.top, 1, False, None),
+    "south": (die.bottom, -1, False, None),
+    "west": (die.left, -1, True, None),
+    "east": (die.right, 1, True, None),
+    "notch north": (notch.top, -1, False, (notch.left, notch.right - band)),
+    "notch east": (notch.right, -1, True, (notch.bottom, notch.top - band)),
+}
+
+
+def strip(along, across, index, vertical):
+    along, across = sorted(along), sorted(across)
+    box = kdb.Box(across[0], along[0], across[1], along[1]) if vertical else kdb.Box(along[0], across[0], along[1], across[1])
+    shape(index, box)
+
+
+def leader(points, index, vertical):
+    path = kdb.Path([kdb.Point(b, a) if vertical else kdb.Point(a, b) for a, b in points], tick_width)
+    shape(index, path.polygon())
+
+
+notch_labels = []
+for side, pins in sides.items():
+    edge, outward, vertical, limits = edges[side]
+    runs = []
+    for position, group in sorted(pins):
+        if runs and runs[-1]["group"] == group:
+            runs[-1]["end"] = position
+        else:
+            runs.append({"group": group, "start": position, "end": position})
+    for run in runs:
+        run["width"] = glyphs_of(run["group"], label_size).bbox().width() + 5 * gap
+        run["wanted"] = (run["start"] + run["end"]) // 2
+
+    clusters = []
+    for run in runs:
+        clusters.append({"runs": [run], "width": run["width"], "start": run["wanted"] - run["width"] // 2})
+        while len(clusters) > 1 and clusters[-2]["start"] + clusters[-2]["width"] > clusters[-1]["start"]:
+            last = clusters.pop()
+            merged = clusters[-1]
+            merged["runs"] += last["runs"]
+            merged["width"] += last["width"]
+            offsets, left_edge = [], 0
+            for member in merged["runs"]:
+                offsets.append(left_edge + member["width"] // 2)
+                left_edge += member["width"]
+            merged["start"] = sum(member["wanted"] - offset for member, offset in zip(merged["runs"], offsets)) // len(offsets)
+    for cluster in clusters:
+        if limits:
+            cluster["start"] = max(limits[0], min(cluster["start"], limits[1] - cluster["width"]))
+        left_edge = cluster["start"]
+        for run in cluster["runs"]:
+            run["centre"] = left_edge + run["width"] // 2
+            left_edge += run["width"]
+
+    bracket = edge + outward * (tick + gap)
+    for run in runs:
+        group, start, end, centre = run["group"], run["start"], run["end"], run["centre"]
+        strip([start - tick_width, end + tick_width], [bracket, bracket + outward * tick_width], pin_layers[group], vertical)
+        base = bracket + outward * lift
+        if not start - gap <= centre <= end + gap:
+            anchor = min(max(centre, start), end)
+            leader([(anchor, bracket), (anchor, bracket + outward * lift // 3), (centre, base)], pin_layers[group], vertical)
+        middle = base + outward * round(0.4 * label_size * pixel)
+        if vertical:
+            box = text(group, label_size, middle, centre, pin_text[group], vertical=True)
+        else:
+            box = text(group, label_size, centre, middle, pin_text[group])
+        if side.startswith("notch"):
+            notch_labels.append(box)
+
+# NOTCH HATCH
+# The hatch is cut away round the labels inside the notch, so that they stay legible.
+free = kdb.Box(notch.left, notch.bottom, notch.right - band, notch.top - band)
+notch_labels.append(text("notch", 22, free.center().x, free.center().y, notch_text))
+pitch = round(9 * pixel)
+stripes = kdb.Region()
+for offset in range(notch.left - notch.height(), notch.right + pitch, pitch):
+    stripe = kdb.Path([kdb.Point(offset, notch.bottom), kdb.Point(offset + notch.height(), notch.top)], round(pixel))
+    stripes.insert(stripe.polygon())
+clear = kdb.Region()
+for box in notch_labels:
+    clear.insert(box.enlarged(gap, gap))
+shape(notch_hatch, (stripes & kdb.Region(notch)) - clear)
+
+# LINE STYLES
+# The apb_clk tree is drawn dashed, with hollow leaf dots, so that it reads apart from clk.
+TRUNK_WIDTH = 3.0
+TOP_WIDTH = 2.5
+GATE_WIDTH = 1.2
+GATED_WIDTH = 0.8
+
+
+def level_width(level):
+    return min(2.0, 0.5 + 0.5 * level)
+
+
+def line(index, points, width, dashed=False):
+    width = round(width * pixel)
+    if not dashed:
+        shape(index, kdb.Path(points, width).polygon())
+        return
+    dash, space = 6 * pixel, 4 * pixel
+    for start, end in zip(points, points[1:]):
+        length = start.distance(end)
+        step = 0.0
+        while step < length:
+            stop = min(length, step + dash)
+            ends = [kdb.Point(round(start.x + (end.x - start.x) * t / length), round(start.y + (end.y - start.y) * t / length))
+                    for t in (step, stop)]
+            shape(index, kdb.Path(ends, width).polygon())
+            step = stop + space
+
+
+def dot(index, point, diameter, hollow=False, thickness=0.9):
+    radius = round(diameter * pixel / 2)
+    circle = kdb.Region(kdb.Polygon.ellipse(kdb.Box(point.x - radius, point.y - radius, point.x + radius, point.y + radius), 24))
+    if hollow:
+        inner = round(radius - thickness * pixel)
+        circle -= kdb.Region(kdb.Polygon.ellipse(kdb.Box(point.x - inner, point.y - inner, point.x + inner, point.y + inner), 24))
+    shape(index, circle)
+
+
+def square(index, point, side, hollow=False):
+    half = round(side * pixel / 2)
+    box = kdb.Box(point.x - half, point.y - half, point.x + half, point.y + half)
+    if hollow:
+        ring(box, 1.5 * pixel, index)
+    else:
+        shape(index, box)
+
+
+def diamond(index, point, side):
+    half = round(side * pixel / 2)
+    shape(index, kdb.Polygon([kdb.Point(point.x - half, point.y), kdb.Point(point.x, point.y + half),
+                              kdb.Point(point.x + half, point.y), kdb.Point(point.x, point.y - half)]))
+
+
+# Layers are stacked in this order, so that lines lie over the cells and markers over lines.
+level_lines = {region: layer(colour) for region, _, colour in REGIONS}
+gated_lines = layer(GATED_COLOUR)
+top_lines = {region: layer(colour) for region, _, colour in REGIONS}
+trunk_lines = {"clk": layer(TRUNK_COLOUR), "apb_clk": layer(APB_TRUNK_COLOUR)}
+gate_lines = layer(GATE_COLOUR)
+leaf_marks = {region: layer(colour) for region, _, colour in REGIONS}
+tap_fill = layer(0xffffff)
+top_marks = {region: layer(colour) for region, _, colour in REGIONS}
+gate_marks = layer(GATE_COLOUR)
+trunk_marks = {"clk": layer(TRUNK_COLOUR), "apb_clk": layer(APB_TRUNK_COLOUR)}
+halo = layer(0xffffff)
+label_layers = {region: layer(colour) for region, _, colour in REGIONS}
+clock_labels = {"clk": layer(TRUNK_COLOUR), "apb_clk": layer(APB_TRUNK_COLOUR)}
+title_layer = layer(TEXT_COLOUR)
+quiet_layer = layer(QUIET_COLOUR)
+
+# NETS
+# A net is drawn from its driver to each load, in the style of the driver. A clock gate and
+# the delay buffer ahead of it are always joined in red to the net they take their clock from.
+notch_crossings = []
+kept_clear = kdb.Edges()
+for driver, loads in nets:
+    dashed = driver["clock"] == "apb_clk"
+    for load in loads:
+        points = [driver["point"], load["point"]]
+        if load["kind"] in ("gate", "delay"):
+            line(gate_lines, points, GATE_WIDTH, dashed)
+            kept_clear.insert(kdb.Edge(*points))
+        elif driver["kind"] in ("port", "trunk"):
+            line(trunk_lines[driver["clock"]], points, TRUNK_WIDTH, dashed)
+            kept_clear.insert(kdb.Edge(*points))
+            if not (kdb.Edges([kdb.Edge(*points)]) & kdb.Region(notch)).is_empty():
+                notch_crossings.append(f"{driver['name']} to {load['name']}")
+        elif driver["kind"] == "top" or id(driver) in taps:
+            line(top_lines[driver["region"]], points, TOP_WIDTH, dashed)
+        elif driver["kind"] == "gate":
+            line(gated_lines, points, GATED_WIDTH, dashed)
+        elif driver["kind"] in ("tree", "subtree") and driver["level"] > 0:
+            line(level_lines[driver["region"]], points, level_width(driver["level"]), dashed)
+
+# MARKERS
+level_counts = {}
+for node in nodes.values():
+    hollow = node["clock"] == "apb_clk"
+    region = node["region"] or "control"
+    if node["kind"] in ("tree", "subtree"):
+        level_counts[node["level"]] = level_counts.get(node["level"], 0) + 1
+        if node["level"] == 0:
+            dot(leaf_marks[region], node["point"], 3.5, hollow)
+    if node["kind"] == "top":
+        square(top_marks[region], node["point"], 5, hollow)
+    if node["kind"] == "gate":
+        diamond(gate_marks, node["point"], 10)
+    if node["kind"] == "delay":
+        square(gate_marks, node["point"], 4.5)
+    if node["kind"] == "trunk" and not node["name"].endswith("_centre"):
+        square(trunk_marks[node["clock"]], node["point"], 5.5, hollow)
+
+# LABELS
+# A label takes the first of its candidate places that overlaps the least. Another label weighs
+# most, then a marker, then the trunk and the gate lines. It has a white halo, so that it reads
+# over the tree lines.
+labels = []
+markers = []
+
+
+def marker_box(point, diameter):
+    half = round(diameter * pixel / 2)
+    markers.append(kdb.Box(point.x - half, point.y - half, point.x + half, point.y + half))
+
+
+def overlap(box, point):
+    cost = 1000 if not (die.contains(box.p1) and die.contains(box.p2)) or box.overlaps(notch) else 0
+    cost += 100 * sum(1 for other in labels if box.enlarged(gap, gap).overlaps(other))
+    cost += 10 * sum(1 for other in markers if box.overlaps(other) and not other.contains(point))
+    return cost + kept_clear.interacting(kdb.Region(box)).count()
+
+
+def put_label(string, size, point, spots, index):
+    box = min(spots, key=lambda spot: overlap(spot, point))
+    labels.append(box)
+    shape(halo, box.enlarged(round(1.5 * pixel), round(1.5 * pixel)))
+    text(string, size, box.left, box.center().y, index, align="left")
+
+
+def place_label(string, size, point, clearance, index):
+    width = glyphs_of(string, size).bbox().width()
+    height = round(0.7 * size * pixel)
+    offset = round(clearance * pixel)
+    spots = [
+        kdb.Box(point.x + offset, point.y - height // 2, point.x + offset + width, point.y + height // 2),
+        kdb.Box(point.x - offset - width, point.y - height // 2, point.x - offset, point.y + height // 2),
+        kdb.Box(point.x - width // 2, point.y + offset, point.x + width // 2, point.y + offset + height),
+        kdb.Box(point.x - width // 2, point.y - offset - height, point.x + width // 2, point.y - offset),
+    ]
+    put_label(string, size, point, spots + [spot.moved(0, step * height) for step in (1, -1, 2, -2, 4, -4) for spot in spots], index)
+
+
+for clock, port in sorted(ports.items()):
+    dot(trunk_marks[clock], port, 8)
+    marker_box(port, 8)
+centres = {node["clock"]: node for node in nodes.values() if node["name"].endswith("_centre") and node["kind"] == "trunk"}
+for clock, node in sorted(centres.items()):
+    square(trunk_marks[clock], node["point"], 11, clock == "apb_clk")
+    marker_box(node["point"], 11)
+for (clock, region), node in sorted(tops.items()):
+    dot(tap_fill, node["point"], 17)
+    dot(top_marks[region], node["point"], 17, True, 2.2)
+    marker_box(node["point"], 17)
+for node in nodes.values():
+    if node["kind"] == "gate":
+        marker_box(node["point"], 10)
+
+# Pin labels hang below the edge, the westmost pin's to its west and the others' to their east.
+for number, (clock, port) in enumerate(sorted(ports.items(), key=lambda item: item[1].x)):
+    width = glyphs_of(clock, 13).bbox().width()
+    height = round(0.7 * 13 * pixel)
+    left = port.x - round(6 * pixel) - width if number == 0 and len(ports) > 1 else port.x + round(6 * pixel)
+    spots = [kdb.Box(left, port.y - step * height - height, left + width, port.y - step * height) for step in (1.2, 2.4)]
+    put_label(clock, 13, port, spots, clock_labels[clock])
+for clock, node in sorted(centres.items()):
+    place_label(f"{clock} centre", 12, node["point"], 11, clock_labels[clock])
+for (clock, region), node in sorted(tops.items()):
+    name = region if clock == "clk" else f"{region} ({clock})"
+    place_label(name, 12, node["point"], 11, label_layers[region])
+
+# LEGEND
+legend_size = 13
+swatch = round(22 * pixel)
+legend_x = die.right + round(45 * pixel)
+name_x = legend_x + swatch + round(8 * pixel)
+row_height = round(17 * pixel)
+gates = [node for node in nodes.values() if node["kind"] == "gate"]
+
+
+def count_of(**wanted):
+    return sum(1 for node in nodes.values() if all(node[key] == value for key, value in wanted.items()))
+
+
+def line_swatch(index, width, dashed=False):
+    return lambda y: line(index, [kdb.Point(legend_x, y), kdb.Point(legend_x + swatch, y)], width, dashed)
+
+
+def mark_swatch(draw, index, *arguments):
+    return lambda y: draw(index, kdb.Point(legend_x + swatch // 2, y), *arguments)
+
+
+def tap_swatch(y):
+    dot(top_marks["control"], kdb.Point(legend_x + swatch // 2, y), 15, True, 2.2)
+
+
+def region_swatch(region):
+    def draw(y):
+        part = swatch // 3
+        shape(tint_layers[region], kdb.Box(legend_x, y - part, legend_x + part, y + part))
+        line(top_lines[region], [kdb.Point(legend_x + part, y), kdb.Point(legend_x + swatch, y)], TOP_WIDTH)
+    return draw
+
+
+rows = ["trunk repeaters",
+        ("clk", count_of(kind="trunk", clock="clk"), line_swatch(trunk_lines["clk"], TRUNK_WIDTH)),
+        ("apb_clk", count_of(kind="trunk", clock="apb_clk"), line_swatch(trunk_lines["apb_clk"], TRUNK_WIDTH, True)),
+        "region tops",
+        ("taps", len(tops), tap_swatch),
+        ("pads, balance", count_of(kind="top"), mark_swatch(square, top_marks["control"], 5)),
+        "tree cells by region"]
+for region, _, _ in REGIONS:
+    rows.append((region, count_of(region=region, kind="tree") + count_of(region=region, kind="subtree"), region_swatch(region)))
+rows.append("tree cells by level")
+for level in sorted(level_counts, reverse=True):
+    if level > 0:
+        rows.append((f"level {level}", level_counts[level], line_swatch(level_lines["lanes"], level_width(level))))
+rows.append(("level 0, dots", level_counts.get(0, 0), mark_swatch(dot, leaf_marks["lanes"], 3.5)))
+rows += ["clock gates",
+         ("gates", len(gates), mark_swatch(diamond, gate_marks, 10)),
+         ("delay buffers", count_of(kind="delay"), mark_swatch(square, gate_marks, 4.5)),
+         ("gated clock", None, line_swatch(gated_lines, 1.2)),
+         "stages, port to register"]
+for clock in CLOCKS:
+    if clock in depths:
+        low, high = min(depths[clock]), max(depths[clock])
+        span = f"{low} to {high}" if high > low else f"{low}"
+        rows.append((clock, span, lambda y: None))
+
+longest = max(glyphs_of(row[0], legend_size).bbox().width() for row in rows if isinstance(row, tuple))
+count_x = name_x + longest + round(45 * pixel)
+legend_y = die.top - swatch // 2
+for row in rows:
+    if isinstance(row, str):
+        if legend_y < die.top - swatch:
+            legend_y -= round(5 * pixel)
+        text(row, 11, legend_x, legend_y, quiet_layer, align="left")
+        legend_y -= round(15 * pixel)
+        continue
+    name, count, draw = row
+    draw(legend_y)
+    text(name, legend_size, name_x, legend_y, title_layer, align="left")
+    if count is not None:
+        text(count if isinstance(count, str) else f"{count:,}", legend_size, count_x, legend_y, quiet_layer, align="right")
+    legend_y -= row_height
+
+# TITLE
+content = top.bbox()
+title_y = content.top + round(12 * pixel)
+die_size = f"{die.width() / micron:,.1f} x {die.height() / micron:,.1f} um"
+text(f"Cumbres-TISC on {kit}, clock tree at {stage}", 16, content.left, title_y + round(26 * pixel), title_layer, align="left")
+text(f"die {die_size}, {len(nodes) - len(gates):,} clock cells and {len(gates)} clock gates",
+     12, content.left, title_y + round(6 * pixel), quiet_layer, align="left")
+
+# PICTURE
+view = lay.LayoutView()
+view.show_layout(layout, False)
+view.clear_layers()
+for number, colour in enumerate(layers, 1):
+    node = lay.LayerPropertiesNode()
+    node.source = f"{number}/0"
+    node.fill_color = colour
+    node.frame_color = colour
+    node.dither_pattern = 0
+    view.insert_layer(view.end_layers(), node)
+view.max_hier()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+
+frame = top.bbox().enlarged(round(12 * pixel), round(12 * pixel))
+image_width = round(SCALE * frame.width() / pixel)
+image_height = round(SCALE * frame.height() / pixel)
+os.makedirs(os.path.dirname(os.path.abspath(png_file)), exist_ok=True)
+view.save_image_with_options(png_file, image_width, image_height, 0, 2, 0, frame.to_dtype(layout.dbu), False)
+
+# FINDINGS
+# The distances go to the log, longest gate line first, for a reader checking the picture.
+def microns(first, second):
+    return first.distance(second) / micron
+
+
+for (clock, region), node in sorted(tops.items()):
+    sinks = [point for other in nodes.values() if other.get("tap") is node for point in other.get("sinks", [])]
+    if sinks:
+        middle = kdb.Point(sum(point.x for point in sinks) // len(sinks), sum(point.y for point in sinks) // len(sinks))
+        print(f"clock_picture: tap {clock} {region} at level {node['level']}, {microns(node['point'], middle):.1f} um "
+              f"from the middle of its {len(sinks)} registers")
+findings = []
+for gate in gates:
+    sinks = [point for other in nodes.values() if other.get("gate") is gate for point in other.get("sinks", [])]
+    source = gate.get("parent")
+    while source is not None and source["kind"] == "delay":
+        source = source.get("parent")
+    if sinks and source is not None:
+        middle = kdb.Point(sum(point.x for point in sinks) // len(sinks), sum(point.y for point in sinks) // len(sinks))
+        findings.append((microns(gate["point"], source["point"]),
+                         f"gate {gate['name']} on {source['name']}, {microns(gate['point'], source['point']):.1f} um "
+                         f"from its source, {microns(gate['point'], middle):.1f} um from the middle of its {len(sinks)} registers"))
+for _, finding in sorted(findings, reverse=True):
+    print(f"clock_picture: {finding}")
+for crossing in notch_crossings:
+    print(f"clock_picture: trunk over the notch, {crossing}")
+if unreached:
+    print(f"clock_picture: {len(unreached)} clock cells not reached from a clock port, first {unreached[0]}")
+print(f"clock_picture: {png_file} drawn, {image_width} x {image_height} pixels, {len(nodes) - len(gates)} clock cells, "
+      f"{len(gates)} gates, {cell_count} cells")
