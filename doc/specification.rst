@@ -658,9 +658,14 @@ Setup is timed at the slow corner (ASAP7 SS at 0.63 V and 100 C, IHP slow at
 1.08 V and 125 C) and hold at the slow and fast corners. Setup and hold
 uncertainty are 27 ps and 8 ps on ASAP7 and 165 ps and 50 ps on IHP, on every
 clock in both modes. Derates are 5% early and late on cells and nets. The
-flow's own SDC leaves ``scan_en`` and ``test_mode`` free, so that hold behind
-the clock gates is repaired in both modes, and the sign-off modes set them by
-case analysis.
+flow repairs timing with the func SDC, which holds ``test_mode`` at 0 and
+leaves ``scan_en`` free, so that scan paths get hold repair under the func
+clocks. The timing stage then opens a session of its own in shift mode, with
+the shift SDC, in which every shift endpoint must be clocked, and repairs any
+shift hold miss with the tree left as it is. ASAP7's clock gate passes its
+clock only under ``ENA + !ENA * SE`` in its Liberty, which OpenSTA reads as
+never once ``SE`` is held at 1, so that session and the hand-off views read
+a run-time copy of the library without that condition, as sign-off does.
 
 The flow's own extraction after routing uses the kit's cut resistances (the
 platform's RC file sets them ten times lower on IHP) and the same capacitance
@@ -932,22 +937,90 @@ within 44 ps (ASAP7, 5% of the period) or 300 ps (IHP) of the mean arrival
 over all ``clk`` sinks, because the port budgets count from that mean. The
 ``apb_clk`` registers on APB port paths are held to the same figures.
 
-Gated branches are balanced with the free ones. Each clock gate is placed
-next to the group that it drives, so that its branch is short and the tree
-can balance it.
+The tree is built by our own clock tree stage, not by the stock builder, for
+power. In release 1.2 the stock builder used only its largest buffers down to
+the leaves, and the clock network took 8.5 of 40.4 mW on ASAP7 and 44.9 of
+153.4 mW on IHP in sign-off's power report. The structure is the same for
+both clocks and both kits:
 
-The trunk and branches of the tree are routed on M5 and M6 (ASAP7) or Metal4
-and Metal5 (IHP), and the tree is built with wire estimates for those layers.
-On IHP they have double width and spacing. ASAP7 allows no width between the
-minimum and five times it on these layers, so there they have double spacing
-at the minimum width. Leaf nets use the default rule.
+- A root buffer sits at the clock pin, so that the port's own net is short.
+  A spine of repeaters runs from there to the centre of the taps, and one
+  branch runs from the centre to each region's tap. Every branch has the same
+  number of repeaters, at most one every 800 um (IHP) or 80 um (ASAP7).
+- The regions follow the floorplan: lane bands, shuffle, corrector column,
+  estimator core, selector strip at the notch, and APB and crossings. A
+  register belongs to the region of its unit.
+- Below each tap the registers are split into compact groups of at most 8
+  (IHP, the Liberty fanout limit, which binds clock nets too) or 20 (ASAP7),
+  each driven by a leaf driver at its centre. The levels above group at most
+  8 (IHP) or 10 (ASAP7) drivers each, until one tap remains.
+- A clock gate drives at most two nodes. Its registers hang below it in one
+  subtree, and the gate is placed at the middle of its subtree's top. The
+  gate takes its clock as many levels above the leaf drivers as its subtree
+  is deep, so that every register of a clock sees the same number of stages
+  from the pin.
+- Every tree cell takes the smallest buffer whose slew at the slow corner
+  meets the target at all its loads: 70 ps (ASAP7) or 0.17 ns (IHP) for leaf
+  drivers, and 45 ps or 0.10 ns for the cells above them, which are few and
+  set most of the insertion delay.
 
-The IHP die is 1.6 mm wide, so the distance between repeaters on the trunk
-sets the tree's depth. At 100 um the tree had 17 levels and 2.3 ns of
-insertion at the slow corner, and the spread between branches put the
-estimator's update registers 0.37 ns after the lane accumulators that they
-feed. The IHP tree therefore places a repeater every 300 um, which gives about
-1.7 ns of insertion.
+Equal stage counts do not give equal arrivals, because a gate is slower than
+a buffer and the regions differ in size. Two steps therefore work on arrival
+at the slow corner, with the placement's wire estimates. A gate whose
+registers arrive more than half a stage after its region's free registers
+takes its clock one stage higher, and a gate whose registers are as early gets
+a buffer ahead of its clock pin. A region whose free registers are early
+against the latest region gets a pad ahead of its tap. The two steps repeat
+until neither changes the tree. The stage reports the mean arrival of gated
+and free registers in each region at both corners, and stops when a port
+register of either clock lies outside the spread at either corner.
+
+Two skews are set on purpose on IHP. The estimator's updates reach the lane
+accumulators across the die, which was the worst setup path of release 1.2,
+so the accumulators' gates aim 0.25 ns after the lane bands' free registers.
+The accumulators' own paths out had 0.32 ns to spare. The path from
+``lane_busy`` through the pick to the select registers is the tightest port
+path, so the selector strip aims 0.1 ns after the latest region, and its
+registers' paths to ``sel_phase`` keep over 1 ns.
+
+The trunk and branches are routed on M5 and M6 (ASAP7) or Metal4 and Metal5
+(IHP), and the tree is built with wire estimates for those layers. On IHP
+they have double width and spacing. ASAP7 allows no width between the minimum
+and five times it on these layers, so there they have double spacing at the
+minimum width. Leaf nets use the default rule.
+
+Clock-path slew
+~~~~~~~~~~~~~~~
+
+The flops lose little to clock slew (SDFHx1 about 6 ps between 20 and 95 ps
+at SS), so the binding bar is sign-off's clock-pin slew at the typical
+corner, 60 ps (ASAP7) and 150 ps (IHP). Each SDC carries it to the slow corner
+with ``set_max_transition -clock_path``, by the ratio of the leaf buffers'
+output slews between the two corners and a margin of 7%. The ratio is taken
+from the Liberty tables at the leaf drivers' loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kit
+     - Leaf buffers, loads
+     - Slow over typical slew
+     - Limit in the SDC
+   * - ASAP7
+     - BUFx3 and BUFx4f, 20 to 30 fF
+     - 1.52 to 1.55
+     - 60 x 1.53 x 0.93 = 85 ps
+   * - IHP
+     - sg13g2_buf_2 and buf_4, 40 to 60 fF
+     - 1.42 to 1.47
+     - 150 x 1.46 x 0.93 = 0.20 ns
+
+The tree is built to the leaf target of 70 ps or 0.17 ns at the slow corner,
+under that limit. Our own check reads the slew at every pin of both clock
+networks (the port, every buffer, gate and register clock pin, found by a
+search from each clock's source) at each corner and mode on the final layout,
+with sign-off's extracted parasitics, against the SDC's limit at every corner
+and against the typical bar at the typical corner.
 
 In shift mode every clock gate is open and both clocks run at the shift
 period. Each scan chain stays within one clock.

@@ -250,7 +250,7 @@ foreach clock_port $tree_clocks {
     dict set tap_pins "$clock_port $region" [lindex $node 0]
     lassign $node - x y
     set length [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-    dict set branches $region [list $node [expr {int(ceil($length / ($trunk_step * $dbu)))}]]
+    dict set branches $region [list $node [expr {max(0, int(ceil($length / ($trunk_step * $dbu))) - 1)}]]
   }
   set repeaters [tcl::mathfunc::max {*}[lmap {region branch} $branches {lindex $branch 1}]]
   set centre_loads {}
