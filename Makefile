@@ -134,11 +134,11 @@ $(call stage,$(1),gds,$(BUILD)/$(1)/6_final.odb flow/scripts/gds.py,$(BUILD)/$(1
 $(call stage,$(1),picture,$(BUILD)/$(1)/6_final.gds flow/scripts/routed_picture.py,$(BUILD)/$(1)/reports/routed.png,\
   $(PYTHON_EXE) $(ROOT)/flow/scripts/routed_picture.py $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/reports/routed.png $(LYP_$(1)))
 
-$(call stage,$(1),unit_picture,$(BUILD)/$(1)/6_final.odb flow/scripts/unit_picture.py,$(BUILD)/$(1)/reports/units.png,\
+$(call stage,$(1),unit_picture,$(BUILD)/$(1)/6_final.odb flow/scripts/unit_picture.py flow/scripts/floorplan_drawing.py,$(BUILD)/$(1)/reports/units.png,\
   openroad -python -exit $(ROOT)/flow/scripts/unit_picture.py $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/reports/units.png \
   "$(if $(filter asap7,$(1)),ASAP7,IHP SG13G2)")
 
-$(call stage,$(1),clock_picture,$(BUILD)/$(1)/4_1_cts.odb flow/scripts/clock_picture.py,$(BUILD)/$(1)/reports/clock_tree.png,\
+$(call stage,$(1),clock_picture,$(BUILD)/$(1)/4_1_cts.odb flow/scripts/clock_picture.py flow/scripts/floorplan_drawing.py,$(BUILD)/$(1)/reports/clock_tree.png,\
   openroad -python -exit $(ROOT)/flow/scripts/clock_picture.py $(BUILD)/$(1)/4_1_cts.odb $(BUILD)/$(1)/reports/clock_tree.png \
   "$(if $(filter asap7,$(1)),ASAP7,IHP SG13G2)" "clock tree stage")
 

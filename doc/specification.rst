@@ -946,7 +946,8 @@ both clocks and both kits:
 - A root buffer sits at the clock pin, so that the port's own net is short.
   A spine of repeaters runs from there to the centre of the taps, and one
   branch runs from the centre to each region's tap. Every branch has the same
-  number of repeaters, at most one every 800 um (IHP) or 80 um (ASAP7).
+  number of repeaters, so that no segment is longer than 800 um (IHP) or
+  40 um (ASAP7).
 - The regions follow the floorplan: lane bands, shuffle, corrector column,
   estimator core, selector strip at the notch, and APB and crossings. A
   register belongs to the region of its unit.

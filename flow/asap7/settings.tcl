@@ -105,7 +105,7 @@ set leaf_size 20                        ;# registers per leaf driver, about 25 f
 set tree_fanout 10
 set gate_fanout 2
 set trunk_buffer BUFx12f_ASAP7_75t_L
-set trunk_step 80                       ;# um between trunk repeaters
+set trunk_step 40                       ;# um between trunk repeaters
 set tree_slew_target {70 45}           ;# ps at SS for leaf drivers and the rest, under the SDC's clock-path limit of 85
 set port_register_spread 44             ;# ps, 5% of the clk period, from the mean arrival at every corner
 

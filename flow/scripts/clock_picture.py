@@ -3,8 +3,9 @@ import re
 import sys
 
 import klayout.db as kdb
-import klayout.lay as lay
-import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from floorplan_drawing import QUIET_COLOUR, TEXT_COLOUR, Floorplan, box_of, plain
 
 
 def fail(text):
@@ -15,8 +16,6 @@ def fail(text):
 if len(sys.argv) not in (4, 5):
     fail("arguments are DATABASE PNG KIT [STAGE]")
 database, png_file, kit = sys.argv[1:4]
-if not os.path.isfile(database):
-    fail(f"there is no file {database}")
 if len(sys.argv) == 5:
     stage = sys.argv[4]
 else:
@@ -45,30 +44,10 @@ DELAY_CELL = re.compile(r"^clock_.+_delay\d+_\d+$")
 SUBTREE_CELL = re.compile(r"^clock_.+_l(\d+)_\d+$")
 GATE_MASTER = re.compile(r"^(ICGx\w*_ASAP7_75t_\w+|sg13g2_slgcp_1)$")
 
-SKIPPED_TYPES = re.compile(r"^(CORE_SPACER|CORE_WELLTAP|ENDCAP)")
-SKIPPED_MASTERS = re.compile(r"fill|decap|tap", re.IGNORECASE)
-
-PIN_GROUPS = [
-    ("lane_data", r"^lane_data\[", 0x1d4f91),
-    ("lane_busy", r"^lane_busy\[", 0x00806e),
-    ("sel_phase", r"^sel_phase\[", 0xb85400),
-    ("m_axis", r"^m_axis_", 0xa01c1c),
-    ("APB", r"^apb_p", 0x6a6a00),
-    ("clk, rst", r"^(clk|apb_clk|rst_n|apb_rst_n)$", 0x000000),
-    ("scan", r"^(scan_|test_mode)", 0x6a2a9a),
-]
-OUTLINE_COLOUR = 0x303030
-NOTCH_COLOUR = 0x707070
-TEXT_COLOUR = 0x202020
-QUIET_COLOUR = 0x707070
 TRUNK_COLOUR = 0x000000
 APB_TRUNK_COLOUR = 0x1f4e5f
 GATE_COLOUR = 0xe41a1c
 GATED_COLOUR = 0xf08a8a
-
-# Sizes are in pixels of the picture as shown, about 800 wide, and the PNG is drawn at twice that.
-DIE_PIXELS = 460
-SCALE = 2
 
 
 def region_of(name):
@@ -84,27 +63,9 @@ def faint(colour, share):
 
 
 # DATABASE
-db = odb.dbDatabase.create()
-odb.read_db(db, database)
-if db.getChip() is None or db.getChip().getBlock() is None:
-    fail(f"{database} holds no design")
-block = db.getChip().getBlock()
-micron = block.getDbUnitsPerMicron()
-die = block.getDieArea()
-die = kdb.Box(die.xMin(), die.yMin(), die.xMax(), die.yMax())
-
-notch = None
-for blockage in block.getBlockages():
-    box = blockage.getBBox()
-    box = kdb.Box(box.xMin(), box.yMin(), box.xMax(), box.yMax())
-    if box.left <= die.left and box.bottom <= die.bottom and box.area() > 0 and (notch is None or box.area() > notch.area()):
-        notch = box
-if notch is None:
-    fail("no placement blockage covers the southwest corner, so there is no notch to draw")
-
-
-def plain(name):
-    return name.replace("\\", "")
+plan = Floorplan(database, fail)
+block, micron, die, notch, pixel = plan.block, plan.micron, plan.die, plan.notch, plan.pixel
+layer, shape, text, ring = plan.layer, plan.shape, plan.text, plan.ring
 
 
 def centre_of(inst):
@@ -159,10 +120,10 @@ for clock in CLOCKS:
     bterm = block.findBTerm(clock)
     if bterm is None or bterm.getNet() is None:
         continue
-    pins = [pin.getBBox() for pin in bterm.getBPins()]
+    pins = [box_of(pin.getBBox()) for pin in bterm.getBPins()]
     if not pins:
         continue
-    port = kdb.Point((pins[0].xMin() + pins[0].xMax()) // 2, (pins[0].yMin() + pins[0].yMax()) // 2)
+    port = kdb.Point((pins[0].left + pins[0].right) // 2, (pins[0].bottom + pins[0].top) // 2)
     ports[clock] = port
     waiting = [(bterm.getNet(), {"name": clock, "kind": "port", "point": port, "clock": clock, "region": None, "level": None}, 0)]
     seen = set()
@@ -205,219 +166,20 @@ for node in nodes.values():
             above["region"] = node["region"]
             above = above.get("parent")
 
-# PICTURE SET-UP
-layout = kdb.Layout()
-layout.dbu = 1.0 / micron
-top = layout.create_cell(block.getName())
-pixel = die.width() / DIE_PIXELS
-layers = []
-
-
-def layer(colour):
-    layers.append(colour)
-    return layout.layer(len(layers), 0)
-
-
-def shape(index, item):
-    top.shapes(index).insert(item)
-
-
 # CELLS
 # Every cell is a faint box tinted by its region, so that a tap can be judged against the
 # registers it serves. The clock cells themselves stay grey.
 tint_layers = {region: layer(faint(colour, 0.22)) for region, _, colour in REGIONS}
 clock_cell_layer = layer(faint(0x808080, 0.35))
 cell_count = 0
-for inst in block.getInsts():
-    master = inst.getMaster()
-    if not inst.isPlaced() or SKIPPED_TYPES.match(master.getType()) or SKIPPED_MASTERS.search(master.getName()):
-        continue
+for inst in plan.cells():
     name = plain(inst.getName())
     index = clock_cell_layer if name in nodes else tint_layers[region_of(name)]
-    box = inst.getBBox()
-    shape(index, kdb.Box(box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    shape(index, box_of(inst.getBBox()))
     cell_count += 1
 
-# TEXT
-generator = kdb.TextGenerator.default_generator()
-
-
-def glyphs_of(string, size):
-    # The font cell is 0.8 um high at a magnification of one.
-    return generator.text(string, layout.dbu, size * pixel / micron / 0.8)
-
-
-def text(string, size, x, y, index, align="center", vertical=False):
-    glyphs = glyphs_of(string, size)
-    width = glyphs.bbox().width()
-    height = round(0.7 * size * pixel)
-    if vertical:
-        glyphs.transform(kdb.Trans(kdb.Trans.R90))
-        box = kdb.Box(-height, 0, 0, width)
-    else:
-        box = kdb.Box(0, 0, width, height)
-    shift_x = {"left": x - box.left, "right": x - box.right}.get(align, x - box.center().x)
-    if vertical:
-        shift_y = {"left": y - box.bottom, "right": y - box.top}.get(align, y - box.center().y)
-    else:
-        shift_y = y - box.center().y
-    move = kdb.Trans(round(shift_x), round(shift_y))
-    shape(index, glyphs.transformed(move))
-    return box.transformed(move)
-
-
-def ring(box, width, index):
-    outline = kdb.Region(box) - kdb.Region(box.enlarged(-round(width), -round(width)))
-    shape(index, outline)
-
-
-# NOTCH
-notch_hatch = layer(0xb0b0b0)
-notch_outline = layer(NOTCH_COLOUR)
-notch_text = layer(NOTCH_COLOUR)
-ring(notch, 1.5 * pixel, notch_outline)
-
-# DIE OUTLINE
-outline = layer(OUTLINE_COLOUR)
-ring(die, 1.5 * pixel, outline)
-
-# PINS
-# Each port is a tick pointing out of the core, on the die edges or on the notch walls.
-tolerance = round(0.1 * micron)
-tick = round(7 * pixel)
-tick_width = round(1 * pixel)
-sides = {"north": [], "south": [], "west": [], "east": [], "notch north": [], "notch east": []}
-pin_layers = {name: layer(colour) for name, _, colour in PIN_GROUPS}
-pin_text = {name: layer(colour) for name, _, colour in PIN_GROUPS}
-for bterm in block.getBTerms():
-    if bterm.getSigType() in ("POWER", "GROUND"):
-        continue
-    name = bterm.getName()
-    group = next((group for group, pattern, _ in PIN_GROUPS if re.match(pattern, name)), None)
-    if group is None:
-        group = re.sub(r"\[\d+\]$", "", name)
-    if group not in pin_layers:
-        pin_layers[group] = layer(TEXT_COLOUR)
-        pin_text[group] = pin_layers[group]
-    for pin in bterm.getBPins():
-        if pin.getPlacementStatus() == "NONE":
-            continue
-        box = pin.getBBox()
-        x, y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
-        if abs(box.yMin() - notch.top) <= tolerance and box.xMax() <= notch.right + tolerance:
-            sides["notch north"].append((x, group))
-            mark = kdb.Box(x - tick_width // 2, notch.top - tick, x + tick_width // 2, notch.top)
-        elif abs(box.xMin() - notch.right) <= tolerance and box.yMax() <= notch.top + tolerance:
-            sides["notch east"].append((y, group))
-            mark = kdb.Box(notch.right - tick, y - tick_width // 2, notch.right, y + tick_width // 2)
-        elif box.xMin() - die.left <= tolerance:
-            sides["west"].append((y, group))
-            mark = kdb.Box(die.left - tick, y - tick_width // 2, die.left, y + tick_width // 2)
-        elif die.right - box.xMax() <= tolerance:
-            sides["east"].append((y, group))
-            mark = kdb.Box(die.right, y - tick_width // 2, die.right + tick, y + tick_width // 2)
-        elif die.top - box.yMax() <= tolerance:
-            sides["north"].append((x, group))
-            mark = kdb.Box(x - tick_width // 2, die.top, x + tick_width // 2, die.top + tick)
-        elif box.yMin() - die.bottom <= tolerance:
-            sides["south"].append((x, group))
-            mark = kdb.Box(x - tick_width // 2, die.bottom - tick, x + tick_width // 2, die.bottom)
-        else:
-            continue
-        shape(pin_layers[group], mark)
-
-# PIN LABELS
-# Consecutive pins of one group along a side form a run, and each run gets a bracket and
-# a label. Labels that would overlap are spread apart as a cluster round their runs, and a
-# label that ends up off its own run gets a bent leader back to it.
-label_size = 13
-gap = round(3 * pixel)
-lift = round(8 * pixel)
-band = tick + gap + lift + round(0.8 * label_size * pixel)
-edges = {
-    "north": (die.top, 1, False, None),
-    "south": (die.bottom, -1, False, None),
-    "west": (die.left, -1, True, None),
-    "east": (die.right, 1, True, None),
-    "notch north": (notch.top, -1, False, (notch.left, notch.right - band)),
-    "notch east": (notch.right, -1, True, (notch.bottom, notch.top - band)),
-}
-
-
-def strip(along, across, index, vertical):
-    along, across = sorted(along), sorted(across)
-    box = kdb.Box(across[0], along[0], across[1], along[1]) if vertical else kdb.Box(along[0], across[0], along[1], across[1])
-    shape(index, box)
-
-
-def leader(points, index, vertical):
-    path = kdb.Path([kdb.Point(b, a) if vertical else kdb.Point(a, b) for a, b in points], tick_width)
-    shape(index, path.polygon())
-
-
-notch_labels = []
-for side, pins in sides.items():
-    edge, outward, vertical, limits = edges[side]
-    runs = []
-    for position, group in sorted(pins):
-        if runs and runs[-1]["group"] == group:
-            runs[-1]["end"] = position
-        else:
-            runs.append({"group": group, "start": position, "end": position})
-    for run in runs:
-        run["width"] = glyphs_of(run["group"], label_size).bbox().width() + 5 * gap
-        run["wanted"] = (run["start"] + run["end"]) // 2
-
-    clusters = []
-    for run in runs:
-        clusters.append({"runs": [run], "width": run["width"], "start": run["wanted"] - run["width"] // 2})
-        while len(clusters) > 1 and clusters[-2]["start"] + clusters[-2]["width"] > clusters[-1]["start"]:
-            last = clusters.pop()
-            merged = clusters[-1]
-            merged["runs"] += last["runs"]
-            merged["width"] += last["width"]
-            offsets, left_edge = [], 0
-            for member in merged["runs"]:
-                offsets.append(left_edge + member["width"] // 2)
-                left_edge += member["width"]
-            merged["start"] = sum(member["wanted"] - offset for member, offset in zip(merged["runs"], offsets)) // len(offsets)
-    for cluster in clusters:
-        if limits:
-            cluster["start"] = max(limits[0], min(cluster["start"], limits[1] - cluster["width"]))
-        left_edge = cluster["start"]
-        for run in cluster["runs"]:
-            run["centre"] = left_edge + run["width"] // 2
-            left_edge += run["width"]
-
-    bracket = edge + outward * (tick + gap)
-    for run in runs:
-        group, start, end, centre = run["group"], run["start"], run["end"], run["centre"]
-        strip([start - tick_width, end + tick_width], [bracket, bracket + outward * tick_width], pin_layers[group], vertical)
-        base = bracket + outward * lift
-        if not start - gap <= centre <= end + gap:
-            anchor = min(max(centre, start), end)
-            leader([(anchor, bracket), (anchor, bracket + outward * lift // 3), (centre, base)], pin_layers[group], vertical)
-        middle = base + outward * round(0.4 * label_size * pixel)
-        if vertical:
-            box = text(group, label_size, middle, centre, pin_text[group], vertical=True)
-        else:
-            box = text(group, label_size, centre, middle, pin_text[group])
-        if side.startswith("notch"):
-            notch_labels.append(box)
-
-# NOTCH HATCH
-# The hatch is cut away round the labels inside the notch, so that they stay legible.
-free = kdb.Box(notch.left, notch.bottom, notch.right - band, notch.top - band)
-notch_labels.append(text("notch", 22, free.center().x, free.center().y, notch_text))
-pitch = round(9 * pixel)
-stripes = kdb.Region()
-for offset in range(notch.left - notch.height(), notch.right + pitch, pitch):
-    stripe = kdb.Path([kdb.Point(offset, notch.bottom), kdb.Point(offset + notch.height(), notch.top)], round(pixel))
-    stripes.insert(stripe.polygon())
-clear = kdb.Region()
-for box in notch_labels:
-    clear.insert(box.enlarged(gap, gap))
-shape(notch_hatch, (stripes & kdb.Region(notch)) - clear)
+plan.draw_boundary()
+gap = plan.gap
 
 # LINE STYLES
 # The apb_clk tree is drawn dashed, with hollow leaf dots, so that it reads apart from clk.
@@ -559,7 +321,7 @@ def put_label(string, size, point, spots, index):
 
 
 def place_label(string, size, point, clearance, index):
-    width = glyphs_of(string, size).bbox().width()
+    width = plan.glyphs(string, size).bbox().width()
     height = round(0.7 * size * pixel)
     offset = round(clearance * pixel)
     spots = [
@@ -588,7 +350,7 @@ for node in nodes.values():
 
 # Pin labels hang below the edge, the westmost pin's to its west and the others' to their east.
 for number, (clock, port) in enumerate(sorted(ports.items(), key=lambda item: item[1].x)):
-    width = glyphs_of(clock, 13).bbox().width()
+    width = plan.glyphs(clock, 13).bbox().width()
     height = round(0.7 * 13 * pixel)
     left = port.x - round(6 * pixel) - width if number == 0 and len(ports) > 1 else port.x + round(6 * pixel)
     spots = [kdb.Box(left, port.y - step * height - height, left + width, port.y - step * height) for step in (1.2, 2.4)]
@@ -657,7 +419,7 @@ for clock in CLOCKS:
         span = f"{low} to {high}" if high > low else f"{low}"
         rows.append((clock, span, lambda y: None))
 
-longest = max(glyphs_of(row[0], legend_size).bbox().width() for row in rows if isinstance(row, tuple))
+longest = max(plan.glyphs(row[0], legend_size).bbox().width() for row in rows if isinstance(row, tuple))
 count_x = name_x + longest + round(45 * pixel)
 legend_y = die.top - swatch // 2
 for row in rows:
@@ -675,34 +437,10 @@ for row in rows:
     legend_y -= row_height
 
 # TITLE
-content = top.bbox()
-title_y = content.top + round(12 * pixel)
-die_size = f"{die.width() / micron:,.1f} x {die.height() / micron:,.1f} um"
-text(f"Cumbres-TISC on {kit}, clock tree at {stage}", 16, content.left, title_y + round(26 * pixel), title_layer, align="left")
-text(f"die {die_size}, {len(nodes) - len(gates):,} clock cells and {len(gates)} clock gates",
-     12, content.left, title_y + round(6 * pixel), quiet_layer, align="left")
+plan.draw_title(f"Cumbres-TISC on {kit}, clock tree at {stage}",
+                f"{len(nodes) - len(gates):,} clock cells and {len(gates)} clock gates", title_layer, quiet_layer)
 
-# PICTURE
-view = lay.LayoutView()
-view.show_layout(layout, False)
-view.clear_layers()
-for number, colour in enumerate(layers, 1):
-    node = lay.LayerPropertiesNode()
-    node.source = f"{number}/0"
-    node.fill_color = colour
-    node.frame_color = colour
-    node.dither_pattern = 0
-    view.insert_layer(view.end_layers(), node)
-view.max_hier()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-
-frame = top.bbox().enlarged(round(12 * pixel), round(12 * pixel))
-image_width = round(SCALE * frame.width() / pixel)
-image_height = round(SCALE * frame.height() / pixel)
-os.makedirs(os.path.dirname(os.path.abspath(png_file)), exist_ok=True)
-view.save_image_with_options(png_file, image_width, image_height, 0, 2, 0, frame.to_dtype(layout.dbu), False)
+image_width, image_height = plan.save(png_file)
 
 # FINDINGS
 # The distances go to the log, longest gate line first, for a reader checking the picture.

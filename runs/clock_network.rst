@@ -1,0 +1,118 @@
+Clock network for power (release 1.3)
+=====================================
+
+Release 1.2's clock networks were built by the stock tree builder. In
+sign-off's power report on the bench's workload at the typical corner (run
+release-8, which release-9 and release-10 repeat), they took 8.5 of 40.4 mW
+on ASAP7 and 44.9 of 153.4 mW on IHP. We read sign-off's per-instance power
+table of run release-10 to find where it went:
+
+::
+
+   IHP     sg13g2_buf_16   1375 cells   internal 29.599 mW   switching 14.714 mW
+   ASAP7   BUFx24_ASAP7    515 cells    internal  5.180 mW   switching  3.204 mW
+
+Every tree cell was the largest buffer, down to the leaves, because the
+builder sizes for its own delay model and was given only large buffers. On
+IHP two thirds of the clock power was the internal power of those buffers.
+The switching part (the wire and the registers' clock pins) is nearly fixed by
+the register count and the floorplan. The builder also made the clock gates'
+tree apart from the registers', meeting only at the port
+(``ihp_clock_tree.rst``).
+
+Release 1.3 builds the tree with our own stage, ``flow/scripts/cts.tcl``, as
+the specification's Clocking section describes: a root buffer at the pin, a
+spine and one branch per region to the region's tap, compact groups of
+registers under leaf drivers of the smallest size that meets the slew target,
+and gates hung into the tree by arrival.
+
+Attempts
+--------
+
+Each attempt started from the same placement of HEAD's RTL (both kits placed
+by the flow's stages at commit 321f7c9) and was judged at the clock tree
+stage and at global route, with the flow's own timing repair in between.
+Insertion and spread are the stage's own figures at the slow corner.
+"GR" is setup WNS (TNS) at global route after repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 30 30
+
+   * - Run
+     - Change
+     - IHP
+     - ASAP7
+   * - tree-1
+     - Levels by stage count, sized once with the wires estimated before
+       the SDC was read with the tree built
+     - 2.90 ns mean, port registers 0.70 ns from the mean, 69 cells over
+       the slew target, stage stopped
+     - 425 ps, port registers 91 ps from the mean, 44 cells over the slew
+       target, stage stopped
+   * - tree-2
+     - Sizing in rounds, the wires estimated again before each round
+     - 1.87 ns, spread 0.21 ns
+     - 319 ps, apb_clk spread 56 ps (limit 44), stage stopped: the gated
+       APB registers arrive 63 ps after the free ones
+   * - tree-3
+     - Gates by arrival
+     - 1.85 ns, spread 0.22 ns
+     - apb_clk spread 6 ps, clk 46.8 ps, stage stopped: the regions'
+       means lie 60 ps apart (control 270 ps, correctors 333 ps)
+   * - tree-4
+     - Regions by arrival (pads ahead of the early taps), repeated with the
+       gates until neither changes
+     - 2.09 ns, spread 0.107 ns, GR -0.452 ns (-29.7 ns), worst path
+       estimator update to a lane accumulator
+     - 422 ps, spread 18.6 ps with two repeaters on the spine and on each
+       branch; with one each (trunk step 80 um) 390 ps, spread 32.2 ps,
+       GR +5.3 ps
+   * - tree-5
+     - IHP: the lane accumulators' gates 0.25 ns late; a root buffer at
+       the pin
+     - 1.97 ns, spread 0.129 ns, GR -0.404 ns (-17.2 ns), worst path
+       ``lane_busy`` to a select register
+     - not run
+   * - tree-6
+     - Upper levels to a faster slew target (0.10 ns, 45 ps); IHP: the
+       selector strip 0.1 ns late
+     - 1.94 ns, spread 0.190 ns, GR -0.376 ns (-11.8 ns)
+     - 283 ps, spread 15.7 ps, GR +6.1 ps
+   * - tree-7
+     - No branch repeater where the centre reaches a tap within one trunk
+       step
+     - 1.87 ns, spread 0.185 ns, GR -0.376 ns (-8.7 ns), worst path inside
+       the estimator (``r10_slope_piece`` to ``r11_slope_product``)
+     - 347 ps, spread 22.4 ps, GR +5.7 ps: worse, because the centre now
+       drove all six taps and the pads had to make up the difference
+
+   * - tree-8
+     - ASAP7: trunk step 40 um, so that each branch keeps one repeater
+     - as tree-7
+     - 290 ps, 278 to 307 ps, spread 15.7 ps, 10 pads; not routed before
+       the release run
+
+Release 1.2 read -0.496 ns (-11.7 ns) on IHP and +5.0 ps on ASAP7 at global
+route after repair (run release-10), and its IHP layout then needed two
+resized cells from the ECO stage for setup.
+
+The flow's estimate of the clock network's power at the typical corner, from
+the placement's wire estimates and the activity that OpenSTA propagates from
+the clocks, fell from 9.98 to 4.31 mW (ASAP7) and from 50.5 to 19.4 mW (IHP)
+between release 1.2's tree (release-10's clock tree stage) and tree-7. The
+flow does not read the bench's activity, so these figures are not sign-off's,
+but the clock nets' activity is set by the clocks and the gates' enables.
+
+tree-1 showed a trap of the flow: until the SDC is read again with the tree
+built, ``estimate_parasitics -placement`` leaves the clock nets without
+wires, and the sizing saw only pin loads. tree-2 and tree-3 are review C1's
+case on a real layout. The APB register gate drives 344 registers through a
+two-level subtree, and with equal stage counts the gate's own delay still put
+them 63 ps (ASAP7) and 0.27 ns (IHP) after the free APB registers.
+
+Release run
+-----------
+
+Run release-11 builds tree-8's settings from a clean clone with an empty build
+folder.
