@@ -90,8 +90,8 @@ Insertion and spread are the stage's own figures at the slow corner.
    * - tree-8
      - ASAP7: trunk step 40 um, so that each branch keeps one repeater
      - as tree-7
-     - 290 ps, 278 to 307 ps, spread 15.7 ps, 10 pads; not routed before
-       the release run
+     - 290 ps, 278 to 307 ps, spread 15.7 ps, 10 pads, GR +6.7 ps with
+       60,956 cells (tree-7 61,884, fewer hold buffers)
 
 Release 1.2 read -0.496 ns (-11.7 ns) on IHP and +5.0 ps on ASAP7 at global
 route after repair (run release-10), and its IHP layout then needed two
