@@ -5,8 +5,10 @@ The plan was reviewed before design work by working concrete cases through
 it. Each finding below has the case that fails without its fix, and the
 specification carries the fix. Findings O concern ordinary operation, L
 limits, errors and mode changes, and B the budgets. Findings S come from a
-second review of the plan, and findings E from the review of the plan for
-release 1.2, which corrects STATUS by an ECO on release 1.1's layout.
+second review of the plan, findings E from the review of the plan for
+release 1.2, which corrected STATUS by an ECO on release 1.1's layout, and
+findings C from the review of the plan for release 1.3, which rebuilds the
+clock networks for power.
 
 Findings
 --------
@@ -241,6 +243,47 @@ Findings
        apart. The ECO levels' goals bound the frozen figures.
      - Run release-10, frozen figures and the stage's lists in
        ``runs/eco_status.rst``
+   * - C1
+     - high
+     - A clock gate hung at the leaf drivers' level makes its registers late
+       by the gate and its subtree. On IHP ``apb_clk``, 344 of 398 registers
+       sit behind one gate, so the free APB port registers would lie about
+       0.47 ns before the mean. On IHP ``clk`` the mean moves about 48 ps,
+       which takes ``lane_busy`` to ``sel_phase`` from +31 ps to about
+       -17 ps.
+     - Gates are placed in the tree by arrival. A gate takes its clock as
+       many stages above the leaf drivers as its subtree is deep, then one
+       stage higher or lower while its registers' mean at the slow corner
+       differs from its region's free registers by more than half a stage.
+       The clock tree stage reports the free and gated means of every region
+       at both corners and stops when a port register of either clock leaves
+       the spread.
+     - The clock tree stage's report in run release-11, and sign-off's
+       clocks check on both levels. The case itself showed in the trials
+       (``runs/clock_network.rst``, tree-2): 63 ps on ASAP7, 0.27 ns on IHP.
+   * - C2
+     - medium
+     - A clock slew limit derived from the flops' sensitivity can't bound
+       the tree. SDFHx1 at SS loses 6 ps between 20 and 95 ps of clock
+       slew, while sign-off holds clock pins to 60 ps (ASAP7) and 150 ps
+       (IHP) at the typical corner.
+     - The SDC's ``-clock_path`` limit is sign-off's typical bar carried to
+       the slow corner by the leaf buffers' ratio, with a margin: 85 ps and
+       0.20 ns (specification, Clocking). Our own check reads every clock
+       network pin at every corner and mode against that limit, and the
+       typical corner against 60 ps and 150 ps as well.
+     - ``scripts/check_clock_slew.py`` in ``make signoff`` in run
+       release-11, refused in ``make checks-bad`` on a leaf buffer swapped
+       to the kit's weakest, and sign-off's clock slew figure
+   * - C3
+     - note
+     - The stock tree's 1,495 cells on IHP, mostly sg13g2_buf_16, held about
+       6% of the cell area, so utilization falls to about 47.0% to 47.5% in
+       the frozen outline, at the floor of our floorplan check's band (47%
+       to 53% on the final layout).
+     - The outline stays. A figure below the band would stay a listed miss
+       with its cause.
+     - The floorplan check on the final layouts in run release-11
 
 Lesser doubts
 -------------

@@ -495,26 +495,22 @@ the IHP ``clk`` for the second row.
 After the fixes every run passes on both kits, both ``reset_apb_transfer``
 entries included.
 
-The runs from a random start found one fault, which is open and listed in
-``tb/pending``. After ``apb_rst_n`` alone the interface specification gives
-STATUS as 0x1 until the resend of the defaults has been acknowledged. The
-design reads 0x3 (BUSY and CONFIGURED), because CONFIGURED is the ``clk``
-side's flag, which only ``rst_n`` clears, and its synchronizer on
-``apb_clk`` has no reset. It is seen in the STATUS read that follows the
-first access after every ``apb_rst_n`` alone, about eight ``apb_clk``
-cycles after the release, in all 16 runs of ``reset_minimum`` and
-``reset_clock_stop`` on both kits, and again in the 16 more at seeds 5 to 8,
-which show nothing else. After both resets STATUS reads 0x1 as
-specified. The sign-off runs check only BUSY in this read, and pass.
+The runs from a random start found one fault in release 1.1. After
+``apb_rst_n`` alone the interface specification gives STATUS as 0x1 until the
+resend of the defaults has been acknowledged. Release 1.1 read 0x3 (BUSY and
+CONFIGURED), because CONFIGURED was the ``clk`` side's flag, which only
+``rst_n`` clears, and its synchronizer on ``apb_clk`` has no reset. It was
+seen in all 16 runs of ``reset_minimum`` and ``reset_clock_stop`` on both
+kits, which ``tb/pending`` listed. Release 1.2 corrected it by an ECO on
+release 1.1's layout, and release 1.3 carries the correction in ``rtl/`` and
+``tb/``.
 
-STATUS ECO
-----------
+STATUS correction
+-----------------
 
-Release 1.2 corrects the STATUS fault above by an ECO. ``make eco-source``
-copies ``rtl/`` and ``tb/`` to ``build/eco/source`` and applies
-``eco/status_configured_rtl.patch`` and then
-``eco/status_configured_tb.patch``. The bench patch empties ``tb/pending``
-and makes the STATUS checks exact:
+CONFIGURED is now the complement of the accumulator-read refusal: the
+synchronized flag, with no resend owed or in flight. The bench checks every
+STATUS read exactly:
 
 - STATUS never reads 0x0, and reads 0x3 only while a write's transfer can
   be in flight, so 0x3 is refused during every resend.
@@ -529,57 +525,21 @@ and makes the STATUS checks exact:
   exactly 0x2 when idle, and 0x3 right after a write that met a transfer in
   the ``apb`` run.
 
-We ran the checks below on the patched copy and on release 1.1, each at
-three threads.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Check
-     - Release 1.1 (``rtl/``, ``tb/``)
-     - Patched copy
-   * - ``signoff run ... --only lock,design,bench,coverage,mutants``, each kit
-     - PASS. 12 of 12 runs, 591 of 593 lines, 157 of 161 branches, 30 of 30
-       mutants, 19 of 20 control mutants
-     - PASS, with the same counts
-   * - ``make reset-random`` and ``make reset-random-eco``
-     - PASS. 48 runs, 16 misses listed in ``tb/pending``
-     - PASS. 48 runs, none listed
-   * - patched bench on release 1.1's RTL, every random run
-     - 48 of 48 runs fail
-     - not applicable
-
-The control survivor on every level is mutant 94, described under What is
-not covered. Release 1.1's 16 listed misses show that the exact read after
-``apb_rst_n`` fails on the fault. The patched bench fails on it in every
-random run. In ``reset_minimum`` on ASAP7 at seed 1 it reports STATUS
-reading 0x3 with no write's transfer in flight at cycles 2276, 5598, 10805
-and 13885, after ``rst_n`` alone at 2276 and 10805, and after ``apb_rst_n``
-alone at 5598 and 13885. Release 1.1 thus also reads 0x3 during the resend
-after ``rst_n`` alone, which the release 1.1 bench does not check.
+This bench is frozen for release 1.3, and new tests go into new files. On
+release 1.1's RTL it failed in every one of the 48 random runs (release 1.2's
+records). At HEAD, ``signoff run ... --only lock,design,bench,coverage,mutants``
+passes on both kits with every mutant caught but control mutant 94 (see below),
+and ``make reset-random`` passes 48 of 48 runs with nothing listed in
+``tb/pending``.
 
 Sign-off's gate-level runs repeat the bench's twelve runs, which leave out
-``reset_minimum`` and ``reset_clock_stop``. ``make checks-KIT_eco`` therefore
-runs those two tests at seed 1 on the ECO level's final netlist, the one that
-the scan flush writes from the database, with the kit's cells from Liberty and
-every variable random at the start (``scripts/reset_random.py --netlist``).
-The same runs with the patched bench on release 1.1's ASAP7 netlist fail on
-STATUS reading 0x3 during the resends, and ``make checks-bad`` keeps that as
-a bad case. In run release-10 all four runs passed:
-
-.. list-table::
-   :header-rows: 1
-
-   * - ECO level
-     - ``reset_minimum``
-     - ``reset_clock_stop``
-   * - ``tisc_asap7_eco``
-     - PASS, 7 resets checked, 10,761 valid words in 18,953 cycles
-     - PASS, 7 resets checked, 11,004 valid words in 17,599 cycles
-   * - ``tisc_sg13g2_eco``
-     - PASS, 7 resets checked, 7,996 valid words in 13,419 cycles
-     - PASS, 7 resets checked, 7,780 valid words in 12,169 cycles
+``reset_minimum`` and ``reset_clock_stop``. ``make checks-KIT`` therefore runs
+those two tests at seed 1 on the final netlist, the one that the scan flush
+writes from the database, with the kit's cells from Liberty and every variable
+random at the start (``scripts/reset_random.py --netlist``). ``make
+checks-bad`` runs ``reset_minimum`` on the netlist of the reset check's own bad
+case, a placed ASAP7 netlist whose ``apb_pslverr`` flop has lost its reset,
+and must see it refused.
 
 What is not covered
 -------------------
@@ -606,8 +566,9 @@ What is not covered
   has ended therefore passes. The bound is applied after ``apb_rst_n``
   only. Mutant 104, which serves accumulator reads while the resend is in
   flight, is caught by ``reset_apb`` on both kits.
-- The random start is simulated on the RTL only, not on the netlists. The
-  gate-level runs of sign-off start from random values too, but with the
+- The random start is simulated on the RTL at four seeds and on the final
+  netlists at one seed, in ``reset_minimum`` and ``reset_clock_stop`` only.
+  The gate-level runs of sign-off start from random values too, but with the
   longer power-up of the other runs.
 - The random state exists only at time zero. No one-sided reset starts from
   a random state of the other side, and a random run's later resets meet
@@ -624,9 +585,6 @@ What is not covered
 - The converter changes its latency when software writes LATENCY, so the
   words before the load mix two latencies. The updates are paused around
   these changes and those words are checked against the model alone.
-- STATUS is checked for its unused bits, 0x2 when idle and configured, BUSY
-  after a write and BUSY during the resend after ``apb_rst_n``. The fall of
-  CONFIGURED after ``rst_n`` is seen only through the accumulator reads.
 - Each run uses one seed, and the workload one plant. Random whole-code
   plants are converged at shifts of 5, not at the reset values.
 - The flat input lasts 30,000 cycles, against 200,000 in the model study.
