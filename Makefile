@@ -321,6 +321,7 @@ ci-floorplan: ci-place
 help:
 	@echo "make KIT-STAGE    KIT is asap7 or sg13g2, STAGE one of synth floorplan scan power global"
 	@echo "                  repair stitch detail report groute cts timing route detail_route eco finish gds"
+	@echo "                  picture unit_picture clock_picture"
 	@echo "make place        both kits through placement and a global-route estimate, side by side"
 	@echo "make final        both kits to GDS, side by side"
 	@echo "make signoff      both kits to GDS, then signoff run and the project checks on each kit;"
