@@ -92,6 +92,14 @@ Insertion and spread are the stage's own figures at the slow corner.
      - as tree-7
      - 290 ps, 278 to 307 ps, spread 15.7 ps, 10 pads, GR +6.7 ps with
        60,956 cells (tree-7 61,884, fewer hold buffers)
+   * - tree-9
+     - ASAP7: the lane bands 10 ps early, because most hold misses after the
+       tree are ``lane_data`` inputs (minimum delay 0) into the lane
+       registers; not taken
+     - not run
+     - 305 ps, spread 22.7 ps, hold TNS after the tree -12.8 ns against
+       -14.5 ns, but 60,703 cells after the timing repair against 60,690
+       and setup after the tree -48.9 ps against -29.4 ps
 
 Release 1.2 read -0.496 ns (-11.7 ns) on IHP and +5.0 ps on ASAP7 at global
 route after repair (run release-10), and its IHP layout then needed two

@@ -410,6 +410,46 @@ before detailed routing. Area is the cell area of the placed design.
      - 0
      - 1.084 mm2, 67,816 cells
      - `STATUS ECO <eco_status.rst>`_
+   * - tree-4
+     - ASAP7
+     - own clock tree, global route after repair
+     - +5.3 ps
+     - 0
+     - +10.0 ps (FF)
+     - 0
+     - not run
+     - 8,290 um2, 61,424 cells
+     - `Clock network for power <clock_network.rst>`_
+   * - tree-4
+     - IHP
+     - own clock tree, global route after repair
+     - -0.452 ns
+     - -29.705 ns
+     - +0.047 ns (fast)
+     - 0
+     - not run
+     - 1.034 mm2, 67,364 cells
+     - `Clock network for power <clock_network.rst>`_
+   * - tree-7
+     - IHP
+     - own clock tree, global route after repair
+     - -0.376 ns
+     - -8.705 ns
+     - +0.054 ns (fast)
+     - 0
+     - not run
+     - 1.035 mm2, 67,381 cells
+     - `Clock network for power <clock_network.rst>`_
+   * - tree-8
+     - ASAP7
+     - own clock tree, global route after repair
+     - +6.7 ps
+     - 0
+     - +10.0 ps (FF)
+     - 0
+     - not run
+     - 8,259 um2, 60,956 cells
+     - `Clock network for power <clock_network.rst>`_
 
 "Not kept" marks a figure that the run printed but that was not saved before
 the next run replaced its reports. The placed pictures of place-repair are
@@ -418,4 +458,6 @@ release-2 and release-3 are ``asap7_routed.png`` and ``sg13g2_routed.png``,
 and the final cells by unit, the same in release-7 to release-10, are
 ``asap7_units.png`` and ``sg13g2_units.png``. The STATUS ECO's regions in
 release-10 are ``asap7_eco_region.png`` and ``sg13g2_eco_region.png``. The
-reference model's loop studies are in the ``model_*.txt`` excerpts.
+reference model's loop studies are in the ``model_*.txt`` excerpts. The
+clock trees of release 1.3 over the floorplan are ``asap7_clock_tree.png`` and
+``sg13g2_clock_tree.png``.
