@@ -56,8 +56,8 @@ proc place_centred {inst x y} {
 }
 
 # TREE CELLS
-# A node is an input pin with its location: {iterm x y}. New cells start at the smallest size, or
-# at trunk_buffer on the trunk, and are sized once the whole tree is in place.
+# A node is an input pin with its location: {iterm x y}. Every new cell starts at the smallest
+# size and is sized once the whole tree is in place.
 set tree_cells {}
 
 proc new_driver {name master nodes} {
