@@ -126,6 +126,7 @@ $(foreach kit,$(KITS),$(eval $(call kit_handoff,$(kit))))
 .PHONY: handoff
 handoff:
 	$(MAKE) -j2 --no-print-directory handoff-asap7 handoff-sg13g2 THREADS=4
+	$(MAKE) --no-print-directory abstract-compare
 
 # BAD HAND-OFF INPUTS
 # The hand-off test must refuse each damaged view with the line named below, and on nothing
@@ -175,6 +176,30 @@ handoff-bad-antenna: handoff-bad-sg13g2
 	$(PYTHON_EXE) tests/cases/handoff_pin_gate_area_missing.py $(HANDOFF)/sg13g2/tisc_sg13g2.lef $(HANDOFF_BAD)/sg13g2/gate_area_missing.lef
 	@$(call refused,$(call HANDOFF_ANTENNA_TEST,sg13g2,ABSTRACT=$(HANDOFF_BAD)/sg13g2/gate_area_missing.lef),sg13g2_gate_area_missing)
 	@$(call only_failures,sg13g2_gate_area_missing,^FAIL antenna: lane_data\[0\] has no ANTENNAGATEAREA,lane_data\[0\] has no ANTENNAGATEAREA)
+
+# ABSTRACT AGAINST RELEASE 1.2
+# The chip's floorplan holds the block as release 1.2 gave it, so each built abstract must keep
+# that release's size, notch outline and pin shapes. Release 1.2's abstracts are read from its
+# commit. The bad case moves the notch out of a copy of the abstract.
+ABSTRACT_RELEASE := 6d4f642
+ABSTRACT_RELEASE_LEF_asap7 := handoff/asap7_eco/tisc_asap7.lef
+ABSTRACT_RELEASE_LEF_sg13g2 := handoff/sg13g2_eco/tisc_sg13g2.lef
+
+define kit_abstract
+.PHONY: abstract-compare-$(1)
+abstract-compare-$(1):
+	@mkdir -p $(HANDOFF_BAD)/$(1) $(BAD)
+	git show $(ABSTRACT_RELEASE):$(ABSTRACT_RELEASE_LEF_$(1)) > $(HANDOFF)/$(1)/release_1.2.lef
+	python3 scripts/compare_abstract.py $(HANDOFF)/$(1)/release_1.2.lef $(HANDOFF)/$(1)/tisc_$(1).lef
+	$(PYTHON_EXE) tests/cases/handoff_abstract_without_notch.py $(HANDOFF)/$(1)/tisc_$(1).lef $(HANDOFF_BAD)/$(1)/compare_without_notch.lef
+	@$(call refused,python3 scripts/compare_abstract.py $(HANDOFF)/$(1)/release_1.2.lef $(HANDOFF_BAD)/$(1)/compare_without_notch.lef,$(1)_compare_without_notch)
+	@grep "FAIL .* draws no outline on OVERLAP" $(BAD)/$(1)_compare_without_notch.log
+endef
+
+$(foreach kit,$(KITS),$(eval $(call kit_abstract,$(kit))))
+
+.PHONY: abstract-compare
+abstract-compare: abstract-compare-asap7 abstract-compare-sg13g2
 
 .PHONY: handoff-bad
 handoff-bad: handoff-bad-asap7 handoff-bad-sg13g2 handoff-bad-antenna
