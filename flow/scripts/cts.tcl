@@ -56,8 +56,8 @@ proc place_centred {inst x y} {
 }
 
 # TREE CELLS
-# A node is an input pin with its location: {iterm x y}. Every new cell starts at the smallest
-# size and is sized once the whole tree is in place.
+# A node is an input pin with its location: {iterm x y}. New cells start at the smallest size, or
+# at trunk_buffer on the trunk, and are sized once the whole tree is in place.
 set tree_cells {}
 
 proc new_driver {name master nodes} {
@@ -85,6 +85,12 @@ proc centroid {nodes} {
     set y [expr {$y + [lindex $node 2]}]
   }
   return [list [expr {$x / [llength $nodes]}] [expr {$y / [llength $nodes]}]]
+}
+
+# A gate's name made fit for the names of its tree cells and nets. The escapes of the bus brackets
+# go too, because a backslash before another character breaks the SPEF that the flow reads back.
+proc plain_name {name} {
+  string map {\\ {} / _ [ _ ] _ . _} $name
 }
 
 proc pin_node {iterm} {
@@ -211,7 +217,7 @@ foreach clock_port $tree_clocks {
       dict lappend gate_registers $iterm $load
       dict lappend region_registers "$clock_port $region" $load
     }
-    set prefix clock_[string map {/ _ [ _ ] _ . _} [$inst getName]]
+    set prefix clock_[plain_name [$inst getName]]
     lassign [build_levels $prefix [dict create 0 $registers] $gate_fanout 1] top depth
     foreach node $top {
       set load [lindex $node 0]
@@ -430,7 +436,7 @@ proc gates_by_arrival {pass} {
         incr moved
       } elseif {-$late > $stage / 2} {
         set net [$clock_pin getNet]
-        set node [new_driver clock_[string map {/ _ [ _ ] _ . _} $gate_name]_delay${pass}_$round [lindex $tree_buffers 0] \
+        set node [new_driver clock_[plain_name $gate_name]_delay${pass}_$round [lindex $tree_buffers 0] \
           [list [pin_node $clock_pin]]]
         [lindex $node 0] connect $net
         lappend moves [format "pass %d round %d: %s one stage down, registers %.3f early" $pass $round $gate_name [expr {-$late}]]
