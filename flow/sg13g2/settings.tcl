@@ -94,11 +94,15 @@ set gate_skew {
   g_lane*/u_skew_gate/gate   0.25
 }
 # The path from lane_busy through the pick to the select registers is the tightest port path, and
-# the select registers' paths to sel_phase had over 1 ns to spare, so the selector is 0.1 ns late.
-set region_skew {selector 0.1}
+# the select registers' paths to sel_phase had over 1 ns to spare, so the selector is late. At
+# 0.1 ns that path missed by 27 ps after routing in run release-12. The selector's port registers
+# then lie about 0.24 ns from the mean, inside the 0.3 ns spread.
+set region_skew {selector 0.15}
 
 # TIMING REPAIR
-set setup_margin 0.03                   ;# ns
+# In run release-12 the tightest path lost 60 ps from the repair after the tree to the routed
+# layout, and the repair had stopped at its margin of 0.03 ns.
+set setup_margin 0.1                    ;# ns
 set hold_margin 0.05                    ;# ns
 
 # ROUTING
