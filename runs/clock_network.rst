@@ -119,8 +119,47 @@ case on a real layout. The APB register gate drives 344 registers through a
 two-level subtree, and with equal stage counts the gate's own delay still put
 them 63 ps (ASAP7) and 0.27 ns (IHP) after the free APB registers.
 
-Release run
------------
+Release runs
+------------
 
-Run release-11 builds tree-8's settings from a clean clone with an empty build
-folder.
+Run release-11 built tree-8's settings from a clean clone with an empty build
+folder at commit e9ae155. It reproduced the trials' figures at the clock tree
+stage and at global route on both kits. IHP's detailed routing needed three
+rounds of antenna repair (11 nets over the ratio after the first pass, one
+after the first round, none at the end). The ECO stage then stopped on the
+flow's own SPEF:
+
+::
+
+   [ERROR STA-1670] /work/release-11/build/sg13g2/5_3_eco_before_slow.spef line 61594, syntax error
+   *61581 clock_g_lane\_0\__u_lane_u_skew_gate_gate_l0_1
+
+The gate subtrees' names were made from the gate's name with its brackets
+replaced, which left the escapes of the bus brackets in front of underscores.
+The trials never reached the ECO stage. The tree stage now drops the escapes
+too (commit aaedd99), and the run was stopped while ASAP7 was in detailed
+routing.
+
+Run release-12 built aaedd99 from a clean clone with an empty build folder.
+IHP again needed three rounds of antenna repair, and its routed layout then
+missed setup on one port path:
+
+::
+
+   routed, before the ECO
+   setup WNS    -0.027 ns, TNS     -0.027 ns (slow corner)
+   sizing: 4 cells resized
+   estimated on the old wires
+   setup WNS    -0.002 ns, TNS     -0.002 ns (slow corner)
+   Error: eco.tcl, 642 the repair left setup or hold violations on the old wires, so the design is not routed again
+
+The path runs from ``lane_busy[0]`` through the pick into a select register.
+It had +33 ps after the timing repair, which stops at its margin of 0.03 ns,
+and lost 60 ps to routing. The next paths had +13 ps (``lane_busy``) and
++47 ps (an estimator update into a lane accumulator). Two changes followed at
+commit 8b6c160, for IHP only: the selector strip aims 0.15 ns after the latest
+region instead of 0.1 ns, and timing repair works to a margin of 0.1 ns. The
+selector's port registers then lie about 0.24 ns from the mean, inside the
+spread of 0.3 ns. ASAP7's stage inputs did not change, so its run went on,
+and IHP was rebuilt in the same clone at 8b6c160 (its stages from the
+floorplan on, since the settings file feeds them all).
