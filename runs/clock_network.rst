@@ -158,8 +158,14 @@ It had +33 ps after the timing repair, which stops at its margin of 0.03 ns,
 and lost 60 ps to routing. The next paths had +13 ps (``lane_busy``) and
 +47 ps (an estimator update into a lane accumulator). Two changes followed at
 commit 8b6c160, for IHP only: the selector strip aims 0.15 ns after the latest
-region instead of 0.1 ns, and timing repair works to a margin of 0.1 ns. The
-selector's port registers then lie about 0.24 ns from the mean, inside the
-spread of 0.3 ns. ASAP7's stage inputs did not change, so its run went on,
-and IHP was rebuilt in the same clone at 8b6c160 (its stages from the
-floorplan on, since the settings file feeds them all).
+region instead of 0.1 ns, and timing repair works to a margin of 0.1 ns.
+ASAP7's stage inputs did not change, so its run went on, and IHP was rebuilt
+in the same clone at 8b6c160 (its stages from the floorplan on, since the
+settings file feeds them all).
+
+Only the margin acted. The pads come in steps of about 0.1 ns, and a region
+gets another only while it is early by more than half a pad, so a skew of
+0.15 ns gives the same single pad as 0.1 ns, and the clock tree stage's report
+was unchanged (port registers within 0.185 ns of the mean). The settings
+file's comment, which expects them at about 0.24 ns, is wrong. Timing repair
+now ended at +0.102 ns instead of +0.033 ns.
