@@ -547,44 +547,54 @@ proc remove_buffer {buffer} {
   odb::dbNet_destroy $output
 }
 
+# A buffer on one endpoint can take another's hold slack below zero, so the endpoints are
+# collected again after each round, three rounds at most.
 set hold_pins {}
-foreach corner {fast slow} {
-  foreach end [find_timing_paths -path_delay min -scenes $corner -sort_by_slack -group_path_count 1000 \
-      -endpoint_path_count 1 -slack_max 0] {
-    lappend hold_pins [$end pin]
-  }
-}
 set inserted 0
-foreach pin [lsort -unique $hold_pins] {
-  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-  for {set count 0} {$count < 4 && [get_property $pin slack_min] < $hold_margin} {incr count} {
-    set setup_floor [expr {min([lindex [worst_slacks] 0], $setup_margin)}]
-    rsz::insert_buffer_before_load_cmd $pin [lindex [get_lib_cells [lindex $buffers 0]] 0] \
-      [sta::distance_ui_sta [ord::dbu_to_microns $x]] [sta::distance_ui_sta [ord::dbu_to_microns $y]] 1 eco_hold eco_hold_net
-    set buffer [buffer_driving $pin]
-    set best ""
-    set best_slack -1e30
-    foreach size $buffers {
-      if {![$buffer swapMaster [[ord::get_db] findMaster $size]]} {
-        continue
-      }
-      set slack [get_property $pin slack_min]
-      if {$slack > $best_slack && [acceptable $setup_floor]} {
-        set best $size
-        set best_slack $slack
-        if {$slack >= $hold_margin} {
-          break
+for {set round 0} {$round < 3} {incr round} {
+  set round_pins {}
+  foreach corner {fast slow} {
+    foreach end [find_timing_paths -path_delay min -scenes $corner -sort_by_slack -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max 0] {
+      lappend round_pins [$end pin]
+    }
+  }
+  if {[llength $round_pins] == 0} {
+    break
+  }
+  lappend hold_pins {*}$round_pins
+  foreach pin [lsort -unique $round_pins] {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    for {set count 0} {$count < 4 && [get_property $pin slack_min] < $hold_margin} {incr count} {
+      set setup_floor [expr {min([lindex [worst_slacks] 0], $setup_margin)}]
+      rsz::insert_buffer_before_load_cmd $pin [lindex [get_lib_cells [lindex $buffers 0]] 0] \
+        [sta::distance_ui_sta [ord::dbu_to_microns $x]] [sta::distance_ui_sta [ord::dbu_to_microns $y]] 1 eco_hold eco_hold_net
+      set buffer [buffer_driving $pin]
+      set best ""
+      set best_slack -1e30
+      foreach size $buffers {
+        if {![$buffer swapMaster [[ord::get_db] findMaster $size]]} {
+          continue
+        }
+        set slack [get_property $pin slack_min]
+        if {$slack > $best_slack && [acceptable $setup_floor]} {
+          set best $size
+          set best_slack $slack
+          if {$slack >= $hold_margin} {
+            break
+          }
         }
       }
+      if {$best eq ""} {
+        remove_buffer $buffer
+        break
+      }
+      $buffer swapMaster [[ord::get_db] findMaster $best]
+      incr inserted
     }
-    if {$best eq ""} {
-      remove_buffer $buffer
-      break
-    }
-    $buffer swapMaster [[ord::get_db] findMaster $best]
-    incr inserted
   }
 }
+
 # SLEW REPAIR BY LOAD SPLITTING
 # The loads of a net that are over the slew limit get a buffer of their own at their centroid.
 # Sizing the driver does not help where the wire sets the slew: on a lane net of 100 loads over
