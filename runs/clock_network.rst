@@ -169,3 +169,18 @@ gets another only while it is early by more than half a pad, so a skew of
 was unchanged (port registers within 0.185 ns of the mean). The settings
 file's comment, which expects them at about 0.24 ns, is wrong. Timing repair
 now ended at +0.102 ns instead of +0.033 ns.
+
+With that margin IHP needed one round of antenna repair, and the routed
+layout read -0.001 ns before the ECO stage, on an estimator update into a lane
+accumulator (``upd_offset_delta[1]`` into ``g_lane[2]``'s accumulator). The
+``lane_busy`` paths had +0.111 ns. The ECO stage resized three cells in
+lane 1 and lane 12 and ended at +0.009 ns, so IHP setup still needs cells from
+the ECO stage, by 1 ps.
+
+ASAP7's routed layout had setup +71.1 ps, and hold misses on 132 scan paths
+(shift data from lane registers into shuffle registers) of -11.2 ps at FF and
+-29.0 ps at SS: on the routed wires the shuffle's clock arrived about 30 ps
+after the lane bands', where the placement estimate had them balanced. The
+stage's hold repair then ran in up to three rounds (commit db994a5), and 135
+buffers closed hold on the old wires. ASAP7 was taken on from the ECO stage
+in the same clone at db994a5.
