@@ -177,10 +177,11 @@ accumulator (``upd_offset_delta[1]`` into ``g_lane[2]``'s accumulator). The
 lane 1 and lane 12 and ended at +0.009 ns, so IHP setup still needs cells from
 the ECO stage, by 1 ps.
 
-ASAP7's routed layout had setup +71.1 ps, and hold misses on 132 scan paths
-(shift data from lane registers into shuffle registers) of -11.2 ps at FF and
--29.0 ps at SS: on the routed wires the shuffle's clock arrived about 30 ps
-after the lane bands', where the placement estimate had them balanced. The
+ASAP7's routed layout had setup +71.1 ps, and hold misses at 132 endpoints,
+-11.2 ps at FF and -29.0 ps at SS. Of the 40 worst, 25 are scan inputs (shift
+data from lane registers into shuffle registers) and the rest data inputs. On
+the routed wires the shuffle's clock arrived about 30 ps after the lane
+bands', where the placement estimate had them balanced. The
 stage's hold repair then ran in up to three rounds (commit db994a5), and 135
 buffers closed hold on the old wires. ASAP7 was taken on from the ECO stage
 in the same clone at db994a5.
