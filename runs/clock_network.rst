@@ -180,8 +180,9 @@ the ECO stage, by 1 ps.
 ASAP7's routed layout had setup +71.1 ps, and hold misses at 132 endpoints,
 -11.2 ps at FF and -29.0 ps at SS. Of the 40 worst, 25 are scan inputs (shift
 data from lane registers into shuffle registers) and the rest data inputs. On
-the routed wires the shuffle's clock arrived about 30 ps after the lane
-bands', where the placement estimate had them balanced. The
+the routed wires the worst path's capture clock in the shuffle arrived 31 ps
+after its launch clock in lane 12 at FF, where the clock tree stage's estimate
+put the shuffle's mean 8 to 13 ps before the lane bands' at FF. The
 stage's hold repair then ran in up to three rounds (commit db994a5), and 135
 buffers closed hold on the old wires. ASAP7 was taken on from the ECO stage
 in the same clone at db994a5.
