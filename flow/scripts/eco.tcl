@@ -10,7 +10,7 @@ set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
 
 proc child {step} {
   set ::env(ECO_STEP) $step
-  exec openroad -no_init -threads [ord::thread_count] -exit [info script] >@ stdout 2>@ stderr
+  exec openroad -no_init -threads [ord::thread_count] -exit [info script] 2>@1 | tee $::reports/eco_$step.log >@ stdout
   unset ::env(ECO_STEP)
 }
 
@@ -226,6 +226,21 @@ if {$step eq "route"} {
   set block [ord::get_db_block]
   clock_wires
   set open_nets [split [string trim [exec cat $reports/eco_nets.txt]] "\n"]
+
+  # Nets of the pins that an earlier try left without an access point lose their wires too.
+  if {[file exists $reports/eco_access_pins.txt]} {
+    foreach name [split [string trim [exec cat $reports/eco_access_pins.txt]] "\n"] {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "no connected pin $name in the design"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend open_nets [$net getName]
+    }
+  }
 
   set tree_nets [hold_tree 1]
 
@@ -699,6 +714,24 @@ puts $channel [join [dict keys $nets] "\n"]
 close $channel
 
 save_database 5_3_eco_repair.odb
-child route
+
+# The router can stop on a pin that a new cell left without an access point (DRT-1231), on a net
+# that the ECO did not touch. The nets of such pins are then routed again with the others, in up to
+# two more tries.
+file delete -force $reports/eco_access_pins.txt
+for {set try 1} {1} {incr try} {
+  if {![catch {child route} message]} {
+    break
+  }
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [exec cat $reports/eco_route.log]]
+  set names [lmap {- name} $pins {set name}]
+  if {$try == 3 || [llength $names] == 0} {
+    error "the ECO route failed: $message"
+  }
+  set channel [open $reports/eco_access_pins.txt a]
+  puts $channel [join $names "\n"]
+  close $channel
+  add_lines [list "route try $try stopped on pins without access: [join $names {, }]"]
+}
 child check
 add_lines [list "run time [expr {[clock seconds] - $start}] s"]
