@@ -10,7 +10,7 @@ set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
 
 proc child {step} {
   set ::env(ECO_STEP) $step
-  exec openroad -no_init -threads [ord::thread_count] -exit [info script] 2>@1 | tee $::reports/eco_$step.log >@ stdout
+  exec openroad -no_init -threads [ord::thread_count] -exit [info script] |& tee $::reports/eco_$step.log >@ stdout
   unset ::env(ECO_STEP)
 }
 
