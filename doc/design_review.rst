@@ -258,9 +258,11 @@ Findings
        The clock tree stage reports the free and gated means of every region
        at both corners and stops when a port register of either clock leaves
        the spread.
-     - The clock tree stage's report in run release-11, and sign-off's
-       clocks check on both levels. The case itself showed in the trials
-       (``runs/clock_network.rst``, tree-2): 63 ps on ASAP7, 0.27 ns on IHP.
+     - The clock tree stage's report in runs release-11 and release-12
+       (``runs/clock_network.rst``), where both kits' port registers lie
+       within the spread at both corners. The case itself showed in trial
+       tree-2: 63 ps on ASAP7, 0.27 ns on IHP. Sign-off's clocks check on a
+       release 1.3 layout is still to come.
    * - C2
      - medium
      - A clock slew limit derived from the flops' sensitivity can't bound
@@ -272,9 +274,11 @@ Findings
        0.20 ns (specification, Clocking). Our own check reads every clock
        network pin at every corner and mode against that limit, and the
        typical corner against 60 ps and 150 ps as well.
-     - ``scripts/check_clock_slew.py`` in ``make signoff`` in run
-       release-11, refused in ``make checks-bad`` on a leaf buffer swapped
-       to the kit's weakest, and sign-off's clock slew figure
+     - ``scripts/check_clock_slew.py`` in ``make signoff``, with its bad
+       case (a leaf buffer swapped to the kit's weakest) in ``make
+       checks-bad``. It was run on release 1.2's layouts with these limits,
+       where it failed only on the clock port nets, which the root buffer now
+       keeps short. It has not yet run on a release 1.3 layout.
    * - C3
      - note
      - The stock tree's 1,495 cells on IHP, mostly sg13g2_buf_16, held about
@@ -283,7 +287,9 @@ Findings
        to 53% on the final layout).
      - The outline stays. A figure below the band would stay a listed miss
        with its cause.
-     - The floorplan check on the final layouts in run release-11
+     - The flow's own figure after detailed routing in run release-12:
+       47.4% (IHP) and 50.2% (ASAP7). The floorplan check on the final
+       layouts is still to come.
 
 Lesser doubts
 -------------

@@ -26,9 +26,15 @@ views:
      - signed off
      - release-10
 
-Release 1.1's levels, ``tisc_asap7`` and ``tisc_sg13g2`` with their views in
-``handoff/asap7/`` and ``handoff/sg13g2/``, are rebuilt and signed off in the
-same run and stay as the ECO's start.
+Release 1.2's ECO levels and their views left HEAD, and release 1.2 is built
+from its own commit, 6d4f642, whose ``handoff/asap7_eco/`` and
+``handoff/sg13g2_eco/`` hold the views that the chip takes. At HEAD,
+``handoff/asap7/`` and ``handoff/sg13g2/`` still hold release 1.1's views (the
+base levels of release 1.2). Release 1.3, which re-implements both kits with
+the STATUS correction in the RTL and rebuilds the clock networks for power, is
+not yet signed off, and will replace them. The outline, the notch and every
+pin stay as they are: ``make handoff`` compares each new abstract with release
+1.2's and fails on any difference.
 
 In both products the cell, the LEF macro and the netlist module are named
 ``tisc``. Ports, registers and their behaviour are given in the Cumbres-TISC
