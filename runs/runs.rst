@@ -450,6 +450,46 @@ before detailed routing. Area is the cell area of the placed design.
      - not run
      - 8,259 um2, 60,956 cells
      - `Clock network for power <clock_network.rst>`_
+   * - release-11
+     - IHP
+     - make signoff from a clean clone; stopped in the ECO stage on the flow's SPEF (tree names)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 0 router violations
+     - 1.035 mm2 at detailed routing
+     - `Clock network for power <clock_network.rst>`_
+   * - release-12
+     - IHP
+     - make signoff from a clean clone; -0.027 ns after routing, the ECO stage could not close it
+     - -0.027 ns (flow, routed, slow)
+     - -0.027 ns
+     - +0.037 ns (fast)
+     - 0
+     - 0 router violations
+     - 1.035 mm2, 67,397 cells
+     - `Clock network for power <clock_network.rst>`_
+   * - release-12
+     - IHP
+     - rebuilt at 8b6c160 (repair margin 0.1 ns): -0.001 ns after routing, 3 cells resized by the ECO
+     - +0.009 ns (flow, estimated after the ECO)
+     - 0
+     - +0.041 ns (fast)
+     - 0
+     - 0 router violations
+     - 1.036 mm2, 67,411 cells
+     - `Clock network for power <clock_network.rst>`_
+   * - release-12
+     - ASAP7
+     - make signoff from a clean clone; hold misses after routing, ECO stage stopped (hold, then DRT-1231)
+     - +71.1 ps (flow, routed, SS)
+     - 0
+     - -11.2 ps (FF), -29.0 ps (SS)
+     - 0
+     - 0 router violations
+     - 8,259 um2, 60,956 cells
+     - `Clock network for power <clock_network.rst>`_
 
 "Not kept" marks a figure that the run printed but that was not saved before
 the next run replaced its reports. The placed pictures of place-repair are
