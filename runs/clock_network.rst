@@ -177,6 +177,18 @@ accumulator (``upd_offset_delta[1]`` into ``g_lane[2]``'s accumulator). The
 lane 1 and lane 12 and ended at +0.009 ns, so IHP setup still needs cells from
 the ECO stage, by 1 ps.
 
+The ECO stage's routing of those three cells then did not converge. After 28
+iterations it still had 12 violations, 10 shorts and 5 spacing errors in its
+report at iteration 25, nearly all between tree nets: a leaf net against the
+net of the level above it (``clock_clk_estimator_l0_40`` against
+``clock_clk_estimator_l1_5``, and the same in the shuffle, the correctors and
+lane 5's offset gate), and a lane net against the configuration copy gate's
+level 1 net. The stage holds every IHP tree net that has the double-width rule
+as fixed shapes while it routes (``runs/eco_stage.rst``). With our tree that
+rule reaches every net that drives only tree cells, so far more nets are held
+than with the stock tree, and the router cannot move them. The run was ended
+there by the end of the session, and this is the next problem to solve.
+
 ASAP7's routed layout had setup +71.1 ps, and hold misses at 132 endpoints,
 -11.2 ps at FF and -29.0 ps at SS. Of the 40 worst, 25 are scan inputs (shift
 data from lane registers into shuffle registers) and the rest data inputs. On
