@@ -184,10 +184,11 @@ net of the level above it (``clock_clk_estimator_l0_40`` against
 ``clock_clk_estimator_l1_5``, and the same in the shuffle, the correctors and
 lane 5's offset gate), and a lane net against the configuration copy gate's
 level 1 net. The stage holds every IHP tree net that has the double-width rule
-as fixed shapes while it routes (``runs/eco_stage.rst``). With our tree that
-rule reaches every net that drives only tree cells, so far more nets are held
-than with the stock tree, and the router cannot move them. The run was ended
-there by the end of the session, and this is the next problem to solve.
+as fixed shapes while it routes (``runs/eco_stage.rst``), 291 nets here
+against 261 in release 1.2, and the shorts lie between such held nets and the
+leaf nets below them. Why the router could clear the same situation in
+release 1.2 and cannot here is not yet known. The run was ended there by the
+end of the session, and this is the next problem to solve.
 
 ASAP7's routed layout had setup +71.1 ps, and hold misses at 132 endpoints,
 -11.2 ps at FF and -29.0 ps at SS. Of the 40 worst, 25 are scan inputs (shift
