@@ -166,9 +166,9 @@ settings file feeds them all).
 Only the margin acted. The pads come in steps of about 0.1 ns, and a region
 gets another only while it is early by more than half a pad, so a skew of
 0.15 ns gives the same single pad as 0.1 ns, and the clock tree stage's report
-was unchanged (port registers within 0.185 ns of the mean). The settings
-file's comment, which expects them at about 0.24 ns, is wrong. Timing repair
-now ended at +0.102 ns instead of +0.033 ns.
+was unchanged (port registers within 0.185 ns of the mean). Timing repair
+now ended at +0.102 ns instead of +0.033 ns. The skew went back to 0.1 ns
+afterwards, with a comment on the pads' steps, which gives the same tree.
 
 With that margin IHP needed one round of antenna repair, and the routed
 layout read -0.001 ns before the ECO stage, on an estimator update into a lane
