@@ -129,11 +129,12 @@ module tisc_backend
   end
 
   // R12 takes zeros whenever its valid bit does, in reset too, so that an
-  // invalid word never carries data.
+  // invalid word never carries data. The hold comes from a synchronizer on clk, so the valid bit
+  // and the data stop together at an edge.
   logic output_load;
 
   assign output_load = word_valid[11] & !region_reset & !config_held;
-  assign m_axis_tvalid = word_valid[12] & clk_rst_sync_n & !config_held;
+  assign m_axis_tvalid = word_valid[12] & clk_rst_sync_n;
 
   // CORRECTORS
   logic [SLOTS*DERIV_W-1:0] derivative;

@@ -52,6 +52,23 @@ module tisc_config_copy
     region_reset <= ~clk_rst_sync_n;
   end
 
+  // APB RESET VIEWS
+  // The reset synchronizer's output falls as soon as apb_rst_n is asserted. It only blocks loads and
+  // holds the acknowledge, so that nothing is loaded from APB registers that may be resetting. The
+  // stream and the updates see the reset through a second synchronizer, so that they change only at
+  // clk edges. Loads stay blocked until that one releases too, so that the load of the resend always
+  // clears the hold.
+  logic apb_reset_sync_n;
+  logic loads_blocked;
+
+  tisc_sync u_apb_reset_sync (
+    .clk(clk),
+    .d(apb_rst_clk_sync_n),
+    .q(apb_reset_sync_n)
+  );
+
+  assign loads_blocked = !apb_rst_clk_sync_n || !apb_reset_sync_n;
+
   // HANDSHAKE
   logic request_sync;
   logic load;
@@ -62,45 +79,48 @@ module tisc_config_copy
     .q(request_sync)
   );
 
-  // The acknowledge follows the request through reset as well, so that a request held across a clk reset is answered once and never loads stale data afterwards.
+  // The acknowledge follows the request through a clk reset, so that a request held across it is
+  // answered once and never loads stale data afterwards. It holds while loads are blocked for
+  // apb_rst_n, so that a request that met the reset, and the resend merged with it, is loaded
+  // before it is acknowledged.
   always_ff @(posedge clk) begin
-    config_acknowledge <= request_sync;
+    if (!loads_blocked) begin
+      config_acknowledge <= request_sync;
+    end
   end
 
   always_comb begin
     load = 1'b0;
-    if (request_sync && !config_acknowledge && !region_reset && apb_rst_clk_sync_n) begin
+    if (request_sync && !config_acknowledge && !region_reset && !loads_blocked) begin
       load = 1'b1;
     end
   end
 
   // APB RESET HOLD
-  // apb_rst_n can meet a load edge, and the copy can then mix the previous configuration with the
-  // transfer in flight. From the assertion until the resend is loaded, the stream and the updates
-  // are held off, so no word is formed or leaves under such a copy.
+  // From the synchronized assertion until the resend is loaded, the stream and the updates are held
+  // off. A load that the assertion meets at its first clk edge can mix the previous configuration
+  // with the transfer in flight, and the hold keeps any word formed under such a copy from leaving.
   logic apb_reset_hold;
 
   always_ff @(posedge clk) begin
     if (region_reset) begin
       apb_reset_hold <= 1'b0;
-    end else if (!apb_rst_clk_sync_n) begin
+    end else if (!apb_reset_sync_n) begin
       apb_reset_hold <= 1'b1;
     end else if (load) begin
       apb_reset_hold <= 1'b0;
     end
   end
 
-  assign config_held = apb_reset_hold || !apb_rst_clk_sync_n;
+  assign config_held = apb_reset_hold || !apb_reset_sync_n;
 
   // COPY
   logic copy_clk;
-  logic loaded;                             // load in the previous cycle
   logic mode_changed;                       // previous load changed LATENCY or RUN
 
-  // The gate opens again in the cycle after a load. The APB data is still held then, so the copy takes the same values and both change flags fall back to zero.
   tisc_clock_gate u_copy_gate (
     .clk(clk),
-    .enable(load || loaded || region_reset),
+    .enable(load || region_reset),
     .test_enable(scan_en),
     .gated_clk(copy_clk)
   );
@@ -119,8 +139,6 @@ module tisc_config_copy
       cfg_skew_ovr <= '0;
       cfg_offset_value <= '0;
       cfg_skew_value <= '0;
-      cfg_seed_load <= 1'b0;
-      mode_changed <= 1'b0;
     end else begin
       cfg_run <= reg_run;
       cfg_offset_en <= reg_offset_en;
@@ -134,8 +152,19 @@ module tisc_config_copy
       cfg_skew_ovr <= reg_skew_ovr;
       cfg_offset_value <= reg_offset_value;
       cfg_skew_value <= reg_skew_value;
-      cfg_seed_load <= reg_seed != cfg_seed;
-      mode_changed <= reg_latency != cfg_latency || reg_run != cfg_run;
+    end
+  end
+
+  // CHANGE FLAGS
+  // Set for the one cycle after a load. They are compared with the copy before it is overwritten,
+  // and fall at the next edge without a copy, since the APB registers may be resetting by then.
+  always_ff @(posedge clk) begin
+    if (region_reset) begin
+      cfg_seed_load <= 1'b0;
+      mode_changed <= 1'b0;
+    end else begin
+      cfg_seed_load <= load && reg_seed != cfg_seed;
+      mode_changed <= load && (reg_latency != cfg_latency || reg_run != cfg_run);
     end
   end
 
@@ -146,10 +175,8 @@ module tisc_config_copy
   always_ff @(posedge clk) begin
     if (region_reset) begin
       configured <= 1'b0;
-      loaded <= 1'b0;
       settle_count <= SETTLE_INIT;
     end else begin
-      loaded <= load;
       if (load) begin
         configured <= 1'b1;
       end

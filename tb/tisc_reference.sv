@@ -453,7 +453,8 @@ package tisc_reference;
     endfunction
 
     // ONE CYCLE
-    // reset_seen is the clk side's synchronized view of apb_rst_n, low or not yet released.
+    // reset_seen is the clk side's view of apb_rst_n that holds the stream and the updates, taken
+    // through a second synchronizer, so it changes only at clk edges.
     function void evaluate(bit reset_seen);
       int index;
       int word;
@@ -477,7 +478,7 @@ package tisc_reference;
       expect_sel = encode_word(spare, repeat_instant, rotation);
       word = ring(cycle - 12);
       words_valid = valid_history[ring(cycle - 13)] && valid_history[word] && valid_history[ring(cycle - 11)];
-      expect_valid = words_valid && !held;
+      expect_valid = words_valid;
       expect_data = '0;
       if (words_valid && !output_zero)
         for (int slot = 0; slot < SLOTS; slot++)
@@ -490,9 +491,8 @@ package tisc_reference;
       cycle++;
     endfunction
 
-    // The synchronizer asserts between edges, so a sample cycle and an update judged in the middle
-    // of the cycle are withdrawn when it asserted after that. The stream stays stopped from the
-    // assertion on, so the samples still in the pipeline never make a valid word either.
+    // From the first edge that the synchronized view reaches, the samples still in the pipeline are
+    // dropped, so they never make a valid word either.
     function void edge_normal(bit load, config_t content, bit reset_seen);
       int index;
       logic [12:0] changed;

@@ -293,16 +293,17 @@ module tisc_tb;
 
   // A model moves over the edge and, with loads queued, also branches into one copy per load. A
   // load of the configuration already held changes nothing and makes no branch, unless it ends an
-  // APB reset hold with RUN set. Nothing is loaded while the clk side sees apb_rst_n.
+  // APB reset hold with RUN set. Nothing is loaded while either of the clk side's views of
+  // apb_rst_n is asserted.
   function automatic bit same_load(tisc_model model, int entry);
     return load_queue[entry].content == model.cfg && !(model.hold && model.cfg.run);
   endfunction
 
-  function automatic void step(tisc_model model, bit reset_seen, ref tisc_model next[$]);
+  function automatic void step(tisc_model model, bit reset_seen, bit hold_seen, ref tisc_model next[$]);
     tisc_model branch;
     while (model.queue_index < load_queue.size() && same_load(model, model.queue_index))
       model.queue_index++;
-    for (int entry = model.queue_index; entry < load_queue.size() && !reset_seen && request_crossed(); entry++) begin
+    for (int entry = model.queue_index; entry < load_queue.size() && !reset_seen && !hold_seen && request_crossed(); entry++) begin
       if (load_queue[entry].barred || same_load(model, entry)) continue;
       branch = model.copy();
       branch.queue_index = entry + 1;
@@ -311,7 +312,7 @@ module tisc_tb;
       next.push_back(branch);
       if (load_queue[entry].must) break;
     end
-    model.edge_normal(1'b0, model.cfg, reset_seen);
+    model.edge_normal(1'b0, model.cfg, hold_seen);
     next.push_back(model);
   endfunction
 
@@ -323,6 +324,10 @@ module tisc_tb;
     return !apb_rst_n || clk_edges_after_apb_rise < 2;
   endfunction
 
+  // The stream and the updates see that synchronizer's output through two more clk stages.
+  bit apb_hold_first = 1'b0;
+  bit apb_hold_seen = 1'b0;
+
   // A model in reset also branches into a copy that leaves reset at this edge. The two stages of the
   // reset synchronizer hold the reset for the first two edges after rst_n rises, and the region
   // registers pass it on at the third, so no model leaves reset before the fourth.
@@ -330,8 +335,12 @@ module tisc_tb;
     tisc_model next[$];
     tisc_model model;
     bit reset_seen;
+    bit hold_seen;
     next.delete();
     reset_seen = apb_reset_seen();
+    hold_seen = apb_hold_seen;
+    apb_hold_seen = apb_hold_first;
+    apb_hold_first = reset_seen;
     if (!apb_rst_n) clk_edges_after_apb_rise = 0;
     else clk_edges_after_apb_rise++;
     cycle++;
@@ -351,11 +360,11 @@ module tisc_tb;
         model.edge_reset();
         next.push_back(model);
       end else if (model.in_reset && edges_after_rise < RELEASE_EDGES) begin
-        step(model.copy(), reset_seen, next);
+        step(model.copy(), reset_seen, hold_seen, next);
         model.edge_reset();
         next.push_back(model);
       end else begin
-        step(model, reset_seen, next);
+        step(model, reset_seen, hold_seen, next);
       end
     end
     models = next;
@@ -420,7 +429,7 @@ module tisc_tb;
     if (check_sel && !legal_word(sel_phase)) fail($sformatf("sel_phase %013h is not a legal selection", sel_phase));
 
     foreach (models[index]) begin
-      models[index].evaluate(apb_reset_seen());
+      models[index].evaluate(apb_hold_seen);
       match = 1'b1;
       if (rst_n && m_axis_tvalid !== models[index].expect_valid) match = 1'b0;
       if (check_data && m_axis_tdata !== models[index].expect_data) match = 1'b0;
@@ -488,7 +497,6 @@ module tisc_tb;
     #0.001;
     #0.001;
     if (apb_pready !== 1'b0) fail("apb_pready did not fall at once with apb_rst_n");
-    if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid did not fall at once with apb_rst_n");
   end
 
   always @(posedge apb_clk)
@@ -501,11 +509,13 @@ module tisc_tb;
       fail("apb_pready high while the APB side is in reset");
 
   // After an APB reset the clk side holds the default latency, which need not be the converter's,
-  // so the stream must stay off until software sets RUN again.
+  // so the stream must stay off from the third clk edge after the assertion until software sets RUN
+  // again.
   bit stream_off = 1'b0;
 
   always @(negedge clk)
-    if (stream_off && m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high after an APB reset before RUN was set again");
+    if (stream_off && edges_since_apb_fall >= 3 && m_axis_tvalid !== 1'b0)
+      fail("m_axis_tvalid high after an APB reset before RUN was set again");
 
   // STIMULUS CHECK
   // Every valid word must follow the stimulus in time order, at the converter's own latency.
