@@ -8,7 +8,8 @@ limits, errors and mode changes, and B the budgets. Findings S come from a
 second review of the plan, findings E from the review of the plan for
 release 1.2, which corrected STATUS by an ECO on release 1.1's layout, and
 findings C from the review of the plan for release 1.3, which rebuilds the
-clock networks for power.
+clock networks for power, and findings R from the review of release 1.4's
+change to how the ``clk`` side sees ``apb_rst_n``.
 
 Findings
 --------
@@ -205,8 +206,9 @@ Findings
      - Fixed after the freeze. The ``clk`` side has its own reset
        synchronizer of ``apb_rst_n``, loads no configuration while it is
        asserted, and holds the stream (``m_axis_tvalid`` low, words in
-       flight dropped) and the estimator updates from the assertion until
-       the resend has been loaded, which overwrites every copy register.
+       flight dropped) and the estimator updates from the third ``clk`` edge
+       after the assertion, through a second synchronizer, until the resend
+       has been loaded, which overwrites every copy register.
      - ``+test=reset_apb_transfer`` at both kits' clock ratios and at 1.35
        ``clk`` periods: ``apb_rst_n`` in each ``clk`` cycle of a
        configuration load and of an accumulator read
@@ -296,6 +298,51 @@ Findings
      - Our floorplan check on the final layouts of run release-13: 47.4% on
        IHP (band 47% to 53%) and 50.2% on ASAP7 (band 49% to 55%), both
        inside. The IHP tree has 1,286 cells, 1,021 of them sg13g2_buf_2.
+   * - R1
+     - low
+     - ``test_mode`` high, ``clk`` stopped while a write's request sits in
+       the ``clk`` side's synchronizer, and an ``apb_rst_n`` pulse of two
+       ``apb_clk`` periods before ``clk`` starts again. The bypassed first
+       synchronizer rises with ``apb_rst_n``, so the second never sees the
+       pulse. The first edge loads the abandoned write with RUN set, and
+       ``m_axis_tvalid`` stays high into the resend's RUN = 0.
+     - Not changed in the design. ``test_mode`` bypasses every reset
+       synchronizer and is held low in functional use. The interface
+       specification now says that its reset rules hold with ``test_mode``
+       low, and the specification says why.
+     - Not tested. No reset test runs with ``test_mode`` high (verification
+       plan, What is not covered).
+   * - R2
+     - note
+     - Also with ``test_mode`` high and ``clk`` running, the second
+       synchronizer releases at the second edge after the release, so a
+       load can come at the third, against the fourth edge that the
+       documents gave.
+     - As R1.
+     - As R1.
+   * - R3
+     - note
+     - The specification gave the stability of the APB registers at a load
+       in the first ``clk`` edge after the assertion as "they reset two
+       ``apb_clk`` edges after the assertion at the earliest". At a clock
+       ratio of 0.68 that second edge can come before the first ``clk``
+       edge. The registers are stable for another reason: a load needs the
+       request high, and then the defaults are written at the third
+       ``apb_clk`` edge, at least two ``apb_clk`` periods after the
+       assertion.
+     - The specification gives that reason.
+     - The review's trace, and ``reset_apb_transfer`` at ratios 1.35 and
+       5.6 (both kits), which asserts ``apb_rst_n`` in each ``clk`` cycle of
+       a load.
+   * - R4
+     - note
+     - The interface specification's row for both resets gave as the reason
+       for holding ``rst_n`` until ``apb_rst_n`` has been asserted for two
+       ``apb_clk`` periods that the ``clk`` side could load the APB side's
+       unknown request and data. The first synchronizer blocks every load
+       from the assertion of ``apb_rst_n``, so it cannot.
+     - The rule stays and the reason is dropped.
+     - ``reset_both`` and the runs from a random start, which keep the rule.
 
 Lesser doubts
 -------------

@@ -641,10 +641,9 @@ The APB ports work the same way against ``apb_clk``. Uncertainty (27 ps and
 8 ps on ASAP7, 165 ps and 50 ps on IHP) and the 5% derates are inside the
 block's budgets, and the chip applies its own on its side.
 
-The ``apb_clk`` period must be at least 0.68 ``clk`` periods. Below about
-0.56, the acknowledge of a transfer that an APB reset abandoned can reach the
-APB side after it has started the resend, and the configuration is then never
-sent. The products run at 5.6 (ASAP7) and 3.66 (IHP).
+The ``apb_clk`` period must be at least 0.68 ``clk`` periods, the lower end
+of what the testbench covers. The products run at 5.6 (ASAP7) and 3.66
+(IHP).
 
 Resets and bring-up
 -------------------
@@ -659,14 +658,15 @@ block by its own two-stage synchronizer.
    * - Reset
      - Minimum length
    * - ``rst_n`` alone
-     - 2 ``clk`` cycles
+     - at least two periods of ``clk``
    * - ``apb_rst_n`` alone
-     - 2 ``apb_clk`` cycles
+     - at least two periods of ``apb_clk``
    * - both
      - as above, and ``rst_n`` held until ``apb_rst_n`` has been asserted
-       for 2 ``apb_clk`` cycles
+       for two ``apb_clk`` periods
 
-A reset of one domain needs no cycles of the other clock. We bring the block
+A reset of one domain needs no cycles of the other clock, which may stop
+meanwhile and start again at any time after the release. We bring the block
 up as follows:
 
 - Assert both resets, start both clocks, and release the resets.
@@ -682,8 +682,12 @@ After ``rst_n`` alone the APB side sees CONFIGURED fall and resends the
 configuration with its RUN and latency, so the stream comes back without
 software. After ``apb_rst_n`` the resend carries the defaults with RUN = 0,
 and software must write the latency and set RUN again. ``m_axis_tvalid``
-falls as soon as ``rst_n`` is asserted, without a ``clk`` edge. The
-interface specification, section Resets, gives what each reset does alone.
+falls as soon as ``rst_n`` is asserted, without a ``clk`` edge. Under
+``apb_rst_n`` alone, which does not reset the stream's receiver, the block
+takes the reset through a synchronizer on ``clk``: the stream and the
+estimator updates stop at the third ``clk`` edge after the assertion, and
+``m_axis_tvalid`` changes only at ``clk`` edges. The interface
+specification, section Resets, gives what each reset does alone.
 
 In functional use ``scan_en`` and ``test_mode`` are held low, because
 ``test_mode`` bypasses the reset synchronizers. Scan shift runs both clocks
@@ -698,8 +702,8 @@ an early one, named ``tisc_KIT_CORNER_MODE_late.lib`` and
 ``tisc_sg13g2_fast_1p32V_m40C_shift_early.lib``), twelve files a kit.
 The late model holds the latest clock-to-output delays and the slowest output
 transitions, the early one the earliest delays and the fastest transitions.
-Both hold the same setup, hold and recovery values, each the worst that the
-block needs, so a tool that reads either library for a check sees the
+Both hold the same setup and hold values, each the worst that the block
+needs, so a tool that reads either library for a check sees the
 pessimistic value. In OpenSTA a single corner reads them as::
 
    read_liberty -max tisc_asap7_SS_func_late.lib
@@ -714,16 +718,17 @@ its outputs change later than the block's do.
 
 Every model holds:
 
-- setup and hold from every data input to ``clk`` or ``apb_clk``, and
-  recovery for ``rst_n`` and ``apb_rst_n`` in func mode, as tables over the
-  clock's transition at its pin (index 1) and the input's transition
-  (index 2). ``apb_rst_n`` also reaches the ``clk`` side's synchronizer, so
-  it has arcs to both clocks,
+- setup and hold from every data input to ``clk`` or ``apb_clk``, and in
+  func mode a setup check (``setup_rising``) for the release of ``rst_n`` and
+  ``apb_rst_n``, which stands for their recovery at the block's reset
+  synchronizers, as tables over the clock's transition at its pin (index 1)
+  and the input's transition (index 2). ``apb_rst_n`` also reaches the
+  ``clk`` side's reset synchronizer, so it has checks against both clocks,
 - clock-to-output delays and output transitions from ``clk`` or
   ``apb_clk`` to every output, as tables over the clock's transition and the
   output load,
-- in shift mode, the arcs from ``rst_n`` and ``apb_rst_n`` to
-  ``m_axis_tvalid`` and ``apb_pready`` through the test-mode bypass, as
+- in shift mode, the arcs from ``rst_n`` to ``m_axis_tvalid`` and from
+  ``apb_rst_n`` to ``apb_pready`` through the test-mode bypass, as
   positive-unate tables over the input's transition and the load,
 - the minimum and maximum insertion delay of each clock (from
   ``write_timing_model`` at the typical clock transition) and the input pin
@@ -792,7 +797,8 @@ Sign-off reads the gates the same way.
 
 At each point of the tables the script sets the transitions and the load,
 updates the timing and reads the slack through every port, for each edge. A
-setup or recovery value is the clock period less the setup slack, a hold
+setup value is the clock period less the setup slack (for a reset, the
+recovery slack), a hold
 value is the hold slack negated, a late clock-to-output delay is the period
 less the output's setup slack and an early one is its hold slack. Each
 transition is the port's latest or earliest slew. ``write_timing_model``
@@ -820,7 +826,7 @@ The models leave out the following:
 - Transitions and loads outside the ranges. The pin rules hold the chip to
   them.
 - The crossings between ``clk`` and ``apb_clk`` and the bounds on the
-  resets, which live inside the block. A reset's recovery arc already holds
+  resets, which live inside the block. A reset's setup check already holds
   the clock's insertion, so the chip times ``rst_n`` and ``apb_rst_n`` as
   inputs clocked by their clock, not with ``set_max_delay
   -ignore_clock_latency``.

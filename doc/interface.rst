@@ -212,11 +212,14 @@ without a new setup phase.
    * - write of one of those RW registers, transfer in flight
      - wait states until the transfer has ended, then as above
    * - write of LATENCY with 0 or more than 8
-     - ``apb_pslverr``, no change
+     - ``apb_pslverr`` after one wait state, also while a transfer is in
+       flight, no change
    * - write with any ``apb_pstrb`` bit low
-     - ``apb_pslverr``, no change
+     - ``apb_pslverr`` after one wait state, also while a transfer is in
+       flight, no change
    * - write of STATUS or an accumulator
-     - ``apb_pslverr``, no change
+     - ``apb_pslverr`` after one wait state, also while a transfer is in
+       flight, no change
    * - read of an accumulator, CONFIGURED high and no resend owed or in
        flight
      - wait states until the ``clk`` side has answered, then the value at one
@@ -226,6 +229,15 @@ without a new setup phase.
    * - any access to an unmapped address
      - ``apb_pslverr`` after one wait state
 
+The ``clk`` side loads a write's configuration at the third ``clk`` edge
+after the ``apb_clk`` edge at which ``apb_pready`` rises for the write (the
+fourth when the request meets the first synchronizer stage's setup window).
+While both clocks run, ``apb_pready`` rises for an accumulator read at most
+4 ``clk`` periods plus 4 ``apb_clk`` periods after its access phase starts,
+or 8 plus 6 when it follows another accumulator read at once. For a write
+that finds a transfer in flight it rises at most 9 ``clk`` periods plus 8
+``apb_clk`` periods after the access phase starts.
+
 Resets
 ------
 
@@ -234,62 +246,57 @@ Resets
 
    * - Reset
      - What is seen at the ports and registers
-     - Minimum length in ``clk`` cycles
-     - Minimum length in ``apb_clk`` cycles
+     - Minimum length
    * - ``rst_n`` alone
      - ``m_axis_tvalid`` falls at once. STATUS.CONFIGURED falls, and
        accumulator reads end with ``apb_pslverr`` until the resend has been
        acknowledged. The accumulators return to their reset values. The APB
        registers keep their values, and the stream comes back with the APB
        side's RUN and latency without software action.
-     - 2
-     - none
+     - at least two periods of ``clk``
    * - ``apb_rst_n`` alone
-     - ``apb_pready`` and ``m_axis_tvalid`` fall at once. The APB registers
-       read their reset values, and STATUS reads 0x1 until the resend of the
-       defaults has been acknowledged. The ``clk`` side loads no
-       configuration from the assertion until its second edge after the
-       release. From the assertion until it loads the resend, no sample
-       cycle is valid, no word leaves with ``m_axis_tvalid`` high and no
-       estimator update is applied. The resend clears RUN, so the stream
-       stays stopped until software sets RUN. The accumulators keep their
-       values.
-     - none
-     - 2
+     - ``apb_pready`` falls at once. The APB registers read their reset
+       values, and STATUS reads 0x1 until the resend of the defaults has
+       been acknowledged. The ``clk`` side loads no configuration from the
+       assertion up to its fourth edge after the release. An update due at
+       the first or second ``clk`` edge after the assertion is still
+       applied, and from the third edge until the ``clk`` side loads the resend, no sample
+       cycle is valid, ``m_axis_tvalid`` is low and no estimator update is
+       applied. The resend clears RUN, so the stream stays stopped until
+       software sets RUN. The accumulators keep their values.
+     - at least two periods of ``apb_clk``
    * - both
      - Both of the above. The stream starts once software sets RUN.
-       ``rst_n`` must stay asserted until ``apb_rst_n`` has been asserted for
-       two ``apb_clk`` cycles, because until then the APB side's request and
-       data are unknown and the ``clk`` side could load them.
-     - 2, and as stated
-     - 2
+     - at least two periods of each clock, and ``rst_n`` held until
+       ``apb_rst_n`` has been asserted for two ``apb_clk`` periods
+
+This section holds with ``scan_en`` and ``test_mode`` low, as in functional
+use, since ``test_mode`` bypasses the reset synchronizers. An assertion or a
+release that meets the setup window of a ``clk`` edge can move the ``clk``
+edge counts in this section by one. While ``rst_n`` is
+low, ``sel_phase`` carries the reset word from the second ``clk`` edge after
+the assertion. The first cycle after reset follows the third ``clk`` edge
+after the release (the first with ``test_mode`` high).
 
 A reset of one domain needs no cycles of the other clock, which may be
-stopped meanwhile.
-
-Release 1.1 takes CONFIGURED from the ``clk`` side's flag alone, which an APB
-reset does not clear. It therefore reads STATUS as 0x3 after ``apb_rst_n``
-alone until the resend has been acknowledged, and also in the last cycles of
-the resend after ``rst_n`` alone or after both resets, once the flag has risen
-but the handshake has not ended. Release 1.2 corrects this by an ECO
-(Specification, section Changes since the freeze). Everything else in this
-document holds for both releases.
+stopped meanwhile and may start again at any time after the release.
+``apb_clk`` may be stopped between APB accesses; the stream and the
+estimator go on.
 
 The two clocks are asynchronous, but their ratio is bounded. The
 ``apb_clk`` period must be at least 0.68 ``clk`` periods, which the
 testbench covers from 0.68 to 5.6 (the products run 5.6 on ASAP7 and 3.66 on
-SG13G2). Below about 0.56 the acknowledge of a transfer abandoned by an APB
-reset can reach the APB side after it has started the resend, which then
-takes it for the resend's acknowledge and never sends the configuration.
+SG13G2).
 
-The stream obeys two rules around ``rst_n``:
+The stream obeys two rules around the resets:
 
 - ``m_axis_tvalid`` is low in every cycle in which ``rst_n`` is low, and
-  from the assertion of ``apb_rst_n`` until the ``clk`` side has loaded the
-  resend that follows it. It falls without waiting for a ``clk`` edge.
-- ``m_axis_tdata`` is zero whenever the word is invalid, except that after
-  ``rst_n`` or ``apb_rst_n`` is asserted it may still carry data for up to
-  two cycles while ``m_axis_tvalid`` is already low.
+  from the third ``clk`` edge after the assertion of ``apb_rst_n`` until the
+  ``clk`` side has loaded the resend that follows it. It falls without
+  waiting for a ``clk`` edge when ``rst_n`` is asserted, and changes only at
+  ``clk`` edges under ``apb_rst_n`` alone.
+- ``m_axis_tdata`` is zero whenever the word is invalid, except that it is
+  zero only from the second ``clk`` edge after the assertion of ``rst_n``.
 
 After its own reset the APB side sends the whole configuration once. After a
 ``clk`` reset alone it sends it again when it sees CONFIGURED low. Until that
@@ -307,13 +314,15 @@ either with ``apb_pslverr`` or with the accumulator's value after the reset,
 depending on when the APB side sees CONFIGURED fall. Both outcomes are
 correct.
 
-The ``clk`` side sees ``apb_rst_n`` through a reset synchronizer of its own,
-which asserts without a ``clk`` edge. A load edge that meets the assertion
-can leave a copy that mixes the previous configuration with the transfer in
-flight, because the APB side's data and the blocking signal change
-asynchronously to ``clk``. That copy is never used for a valid word or an
-update, since the stream and the updates stay held until the resend has
-been loaded, and the resend overwrites every copy register.
+The ``clk`` side sees ``apb_rst_n`` through a reset synchronizer, which
+asserts without a ``clk`` edge and only blocks loads, and through a second
+synchronizer after it, which stops the stream and the updates at ``clk``
+edges. A load at the first ``clk`` edge after the assertion can be caught
+half-way and leave a copy that mixes the previous configuration with the
+transfer in flight. No word formed under that copy leaves, because the
+stream stops first and the resend overwrites the copy and clears RUN, and
+each update that it can still steer is applied to both lanes of its pair or
+to neither.
 
 Special inputs
 --------------

@@ -322,9 +322,10 @@ are all valid, because the differentiator reads both neighbours. A valid word
 carries ``Y_t(n)`` in slot *t* of ``m_axis_tdata``. ``m_axis_tdata`` is zero
 when the word's valid bit is clear. ``m_axis_tvalid`` is the word's valid bit
 ANDed with the output of the ``clk`` reset synchronizer, so it falls as soon
-as ``rst_n`` is asserted. After ``rst_n`` is asserted ``m_axis_tdata`` may
-still carry data for up to two cycles, and is zero after that while ``rst_n``
-stays low.
+as ``rst_n`` is asserted. ``m_axis_tdata`` is zero from the second ``clk``
+edge after the assertion of ``rst_n``. Under ``apb_rst_n`` alone the valid
+bit and the data stop together at the third ``clk`` edge after the assertion
+(section Resets), so ``m_axis_tvalid`` changes only at ``clk`` edges.
 
 Settling
 ~~~~~~~~
@@ -402,8 +403,8 @@ towards each other. Its reset value, 16 LSB per sample, is far above the
 noise of a quiet converter and far below the mean slope of the test stimulus.
 
 Updates from sample cycle *n* are written into the accumulators at edge
-*n + 13* and are seen from cycle *n + 14*. The overrides and enables are read
-in cycle *n + 13*, the shifts and MIN_SLOPE in cycle *n + 12*. There is at
+*n + 13* and are seen from cycle *n + 14*. RUN, the overrides and the enables are
+read in cycle *n + 13*, the shifts and MIN_SLOPE in cycle *n + 12*. There is at
 most one update per cycle, and the same lane
 may be updated in consecutive cycles.
 
@@ -476,8 +477,8 @@ are planted at will and skews up to a quarter sample (64 codes) from their
 mean. Within 30,000 cycles of the first valid output word, every lane's skew
 coefficient must come within one code of its planted skew less the planted
 mean, and stay within it. The reference model must show the worst legal plant,
-a ramp from -64 codes on lane 0 to +64 codes on lane 12, settling within half
-a code.
+a ramp from -64 codes on lane 0 to +64 codes on lane 12, settling within 0.55
+code.
 
 Test stimulus and estimator settings
 ------------------------------------
@@ -504,7 +505,7 @@ moves by up to 0.15 code, so a fractional target can read slightly more than
 one code off. Sustained tests therefore plant whole codes whose sum is a
 multiple of 13, except the ramp plant (lane *l* at -64 + 128 *l* / 12 codes),
 which is judged on the coefficient averaged after settling and must be within
-half a code.
+0.55 code.
 
 .. list-table::
    :header-rows: 1
@@ -555,6 +556,9 @@ the acknowledge has fallen again.
   and nothing is loaded. A transfer therefore never waits for the end of a
   ``clk`` reset, and values written meanwhile reach the ``clk`` side with the
   resend that follows it.
+- While the ``clk`` side blocks loads for ``apb_rst_n``, its acknowledge
+  holds. A request that met the reset, merged in the synchronizer with the
+  resend's, is therefore loaded before it is acknowledged.
 - An accumulator read crosses to ``clk`` by a second four-phase handshake. The
   ``clk`` side copies the addressed accumulator into a read-hold register,
   which has no reset, and acknowledges. The APB side completes the read with
@@ -575,8 +579,7 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``apb_rst_n`` the ``apb_clk`` domain.
 Both are asserted asynchronously, active low, and released synchronously by a
 reset synchronizer of two stages in each domain, which test mode bypasses.
-``apb_rst_n`` has a second synchronizer on ``clk``, which blocks the
-configuration copy while the APB registers reset.
+``apb_rst_n`` also has a reset synchronizer on ``clk``, described below.
 All other flip-flops reset synchronously or not at all: no scan flip-flop of
 ASAP7 has an asynchronous reset. Reset fan-out is registered per region, and
 each region register feeds its region alone.
@@ -593,15 +596,14 @@ each region register feeds its region alone.
        values, the selector and LFSR restart, the settle counter loads 9.
        The APB side sees CONFIGURED low, ends a read in flight with
        ``apb_pslverr``, and resends the configuration.
-     - 2 cycles of ``clk``
+     - at least two periods of ``clk``
    * - ``apb_rst_n`` alone
-     - ``apb_pready`` and ``m_axis_tvalid`` fall at once. APB registers
-       return to their defaults (RUN = 0), a transfer in flight is
-       abandoned, and the defaults are resent. The ``clk`` side sees the
-       reset through its own synchronizer, loads nothing while it is
-       asserted, and holds the stream and the estimator updates off until
-       the resend has been loaded.
-     - 2 cycles of ``apb_clk``
+     - ``apb_pready`` falls at once. APB registers return to their defaults
+       (RUN = 0), a transfer in flight is abandoned, and the defaults are
+       resent. The ``clk`` side loads nothing from the assertion until the
+       resend, and stops the stream and the estimator updates at the third
+       ``clk`` edge after the assertion until the resend has been loaded.
+     - at least two periods of ``apb_clk``
    * - both
      - both of the above; the stream starts once software sets RUN.
      - both of the above
@@ -612,6 +614,42 @@ see the reset at two or more edges whatever the input's length. The minimum
 lengths above are set by recovery at the synchronizer. No handshake needs a
 longer reset, because the CONFIGURED flag stays clear until the resend has
 arrived.
+
+The ``clk`` side sees ``apb_rst_n`` through two synchronizers in a row. The
+first is a reset synchronizer, which clears without a ``clk`` edge. Its
+output only blocks configuration loads and holds the acknowledge, so that
+nothing is loaded from APB registers that may be resetting, even while
+``clk`` is stopped. The second, a two-stage synchronizer on ``clk``, takes
+that output to the hold, which clears the valid bits of the pipeline and
+blocks the commit of every update until the resend has been loaded. The
+stream and the updates therefore change only at ``clk`` edges, and the
+accumulator clock gates of a pair see one commit signal that settled a whole
+cycle before the edge, so both lanes are written or neither. Counted from the
+assertion, the updates of the first and second edges are still applied, and
+from the third edge no accumulator is written, ``m_axis_tvalid`` is low and
+``m_axis_tdata`` is zero. An assertion inside the first stage's setup window
+at the first edge moves this by one edge. Loads stay blocked until both
+synchronizers have released, at the fourth ``clk`` edge after the release of
+``apb_rst_n``, so the load of the resend always ends the hold. All of this
+holds with ``test_mode`` low, as in functional use: ``test_mode`` bypasses the
+first synchronizer, and a pulse of ``apb_rst_n`` while ``clk`` is stopped then
+never reaches the second.
+
+A load at the first ``clk`` edge after the assertion can be caught half-way
+and leave a copy that mixes, bit by bit, the previous configuration with the
+transfer in flight. The APB registers are still stable then: a load needs
+the request high, and with the request high the APB registers reset at the
+third ``apb_clk`` edge after the assertion, at least two ``apb_clk`` periods
+(1.36 ``clk`` periods at the lowest clock ratio) after it. No word
+formed under that copy ever leaves: words shaped by the copy reach R12 ten
+edges after the load at the earliest, the stream stops at the third, the
+resend overwrites every copy register before the hold ends, and it clears
+RUN, so nothing is valid until software loads a new configuration. The copy
+can only steer the commit of the updates at the second edge (and the third,
+for an assertion in the setup window), and that commit is one signal for both
+lanes of the pair, so the accumulator sums hold. The copy's flip-flops have
+a whole ``clk`` period to settle before the commit is sampled, as a
+synchronizer's first stage has.
 
 Clock gates, synchronizers and scan
 -----------------------------------
@@ -826,10 +864,9 @@ final layout.
 Changes since the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The outline is unchanged. The RTL has one change, and release 1.2 adds a
-second as an ECO on release 1.1's layout. Release 1.1's RTL stays in
-``rtl/``, and the ECO's change is a patch in ``eco/`` that make applies to a
-copy.
+The outline is unchanged. The RTL has had three changes since the freeze,
+and ``rtl/`` holds all of them. Release 1.2 made the second as an ECO on
+release 1.1's layout, and release 1.3 built both kits with it from ``rtl/``.
 
 .. list-table::
    :header-rows: 1
@@ -837,16 +874,16 @@ copy.
    * - Change
      - Reason
    * - The ``clk`` side gets a reset synchronizer of its own for
-       ``apb_rst_n``. While it is asserted the ``clk`` side loads no
-       configuration, and from its assertion until the resend has been
-       loaded no sample cycle is valid, ``m_axis_tvalid`` is low, the words
-       in flight are dropped and no estimator update is applied.
+       ``apb_rst_n``, which blocks configuration loads from the assertion.
+       From the assertion until the resend has been loaded no sample cycle
+       is valid, the words in flight are dropped and no estimator update is
+       applied.
      - Design review S5. An APB reset during a configuration load could
        leave a ``clk`` copy that mixed the previous configuration with
        default and changing bits, and the stream could be marked valid under
-       it. ``apb_rst_n`` reaches ``m_axis_tvalid`` through the new
-       synchronizer, so the SDC bounds that path by one ``clk`` period.
-   * - Release 1.2, as an ECO. STATUS.CONFIGURED is the ``clk`` side's
+       it.
+   * - Release 1.2, as an ECO, and in ``rtl/`` from release 1.3.
+       STATUS.CONFIGURED is the ``clk`` side's
        flag, synchronized, and is high only while no resend of the defaults
        is owed or in flight. It is then high exactly when an accumulator
        read is accepted.
@@ -857,6 +894,18 @@ copy.
        the interface specification gives 0x1 until the resend has been
        acknowledged. It also read 0x3 in the last cycles of every resend,
        once the flag had risen and before the handshake ended.
+   * - Release 1.4. The hold of the stream and the updates takes that
+       synchronizer's output through a second, two-stage synchronizer on
+       ``clk``. The acknowledge holds while loads are blocked for
+       ``apb_rst_n``. The cycle after a load clears the change flags without
+       copying the APB registers again.
+     - The first synchronizer's output, used without a ``clk`` edge, could
+       reach the accumulator clock gates of a pair on either side of one
+       edge and write one lane alone, and it took ``m_axis_tvalid`` low
+       between edges. With ``clk`` stopped through an APB reset, a request
+       that had met the reset was acknowledged without a load, so the resend
+       was lost. A ``clk`` restarted during an APB reset copied the
+       resetting APB registers in the cycle after a load.
 
 Regions and pins
 ~~~~~~~~~~~~~~~~

@@ -31,8 +31,9 @@ specification allows and drop every model that disagrees with the design.
 The two synchronizer stages hold the reset for the first two edges after
 ``rst_n`` rises and the region registers pass it on at the third, so the
 earliest edge at which the ``clk`` side may leave reset is the fourth.
-No model loads anything while the ``clk`` side sees ``apb_rst_n``, that is
-from its fall until the second ``clk`` edge after it rises, and a transfer
+No model loads anything while either of the ``clk`` side's views of
+``apb_rst_n`` is asserted, that is from its fall until the fourth ``clk`` edge
+after it rises, and a transfer
 abandoned by ``apb_rst_n`` is never loaded afterwards. The APB side leaves
 reset at its third ``apb_clk`` edge after the rise at the earliest, and its
 request needs two ``clk`` edges to cross, so no model loads anything before
@@ -41,9 +42,10 @@ must be loaded before STATUS shows it done, and before the slave acts on the
 next write, so a model that has not loaded it by then is dropped as well.
 Models that agree on everything the future depends on are merged.
 
-From the fall of ``apb_rst_n`` until the ``clk`` side loads the resend, the
-models hold every sample cycle invalid and apply no update. The words still
-in the pipeline at the fall are dropped as well, because the resend clears
+From the third ``clk`` edge after the fall of ``apb_rst_n`` until the
+``clk`` side loads the resend, the models hold every sample cycle invalid and
+apply no update. The words still in the pipeline at that edge are dropped as
+well, because the resend clears
 RUN and the stream must stay stopped until software sets RUN again.
 Accumulator reads are compared with the values that each model held while the
 read was served.
@@ -69,9 +71,9 @@ start in. The first power-up is then both resets at their minimum lengths,
 as ``reset_both`` applies them, and no output is judged on a side before its
 reset has fallen. The bench's own state is set at time zero. Either clock can
 be stopped by a run. A stopped clock stays low and starts again at the next
-rising edge of its own grid, and while ``clk`` is stopped the two cycles in
-which ``m_axis_tdata`` may still carry data after ``apb_rst_n`` are counted
-in edges only.
+rising edge of its own grid, and while ``clk`` is stopped the two cycles
+after ``apb_rst_n`` in which ``m_axis_tdata`` is not judged are counted in
+edges only.
 
 Every run has a watchdog in ``clk`` cycles and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. Sign-off takes at most twelve runs, so ``+test=`` also takes
@@ -321,6 +323,59 @@ bench checks the following.
      - As in the sign-off lists, from the random power-up.
      - As in the sign-off lists, and the list above after the power-up.
 
+APB reset seen from clk
+-----------------------
+
+``tb/tisc_apb_reset_tb.sv`` is a second bench of ``tisc`` for how the
+``clk`` side sees ``apb_rst_n`` (interface specification, Resets). Sign-off
+runs it as an extra bench under coverage and mutants, at the product ratio
+and at a fast ``apb_clk``, and the lowest ratio for ``resend_after_stop``.
+Each of its three runs fails on a copy of the RTL with one of the mends of
+release 1.4 undone, by the patches ``tests/cases/apb_reset_*.patch``, which
+sign-off's faults check plants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``+test=tvalid_edges``
+     - Lane 5 at +2047 and every other lane at -2048 and busy, so lane 5 is
+       the spare of every pair and each offset update raises its
+       accumulator by the largest step, 4,095. Skew updates off. Six
+       ``apb_rst_n`` pulses of 2 to 4 ``apb_clk`` cycles, each at a random
+       point of a ``clk`` cycle at least 50 ps from both clocks' edges.
+     - Every change of ``m_axis_tvalid`` falls in the time step of a rising
+       ``clk`` edge. The words after the first and second edges are valid,
+       and from the third edge ``m_axis_tvalid`` is low and
+       ``m_axis_tdata`` zero until RUN is written again. STATUS reads 0x1
+       until it reads 0x2. Lane 5's offset accumulator grows by 4,095 for
+       every valid word up to the assertion, so the updates stop at the
+       third edge, and both accumulator sums hold.
+   * - ``+test=resend_after_stop``
+     - Eight rounds: SEED 0x11111111 loaded with the stream running, then a
+       write of SEED 0x22222222. ``apb_rst_n`` is asserted and ``clk``
+       stopped 1 to 2.25 ``clk`` periods after the edge at which
+       ``apb_pready`` rises, before the request is loaded. Release after 3
+       ``apb_clk`` cycles, ``clk`` again 4 to 8 cycles later.
+     - STATUS reads 0x1 until it reads 0x2, and 0x2 not before the fifth
+       ``clk`` edge after the release. ``sel_phase`` follows the sequence of
+       SEED 0x2F6A5C31 for 300 words from an alignment no earlier than the
+       resend's first possible load. The stream stays stopped, and both sums
+       hold.
+   * - ``+test=copy_in_reset``
+     - As above, but ``apb_rst_n`` is asserted 2.75 to 3.5 ``clk`` periods
+       after that edge, once the ``clk`` side has loaded SEED 0x22222222,
+       and ``clk`` stops before its next edge. Even rounds start ``clk``
+       again 3 ``apb_clk`` cycles into the reset and release it one cycle
+       later, odd rounds release first and start ``clk`` 0.2 to 4 cycles
+       after.
+     - ``sel_phase`` continues the sequence of SEED 0x22222222 after the
+       restart and turns to that of SEED 0x2F6A5C31 no earlier than the
+       resend's first possible load. STATUS and the sums as above.
+
 Numbers used by the checks
 --------------------------
 
@@ -477,7 +532,7 @@ the IHP ``clk`` for the second row.
        the seed flag of the selector stayed set and the LFSR reloaded the
        seed at every edge until the resend.
      - every ratio tried, 0.68 to 5.6 ``clk`` periods
-     - fixed, the second-cycle copy is no longer blocked
+     - fixed, the seed flag falls at the edge after the load, with no copy
    * - valid words of zeros
      - The resend is loaded less than twelve cycles after the fall, so words
        of sample cycles before the fall left with ``m_axis_tvalid`` high,
@@ -577,9 +632,19 @@ What is not covered
   ``apb_clk`` of 1.35 ``clk`` periods is run from power-up only.
 - ``scan_en`` and ``test_mode`` are held low. Scan and the reset bypass are
   left to the gate-level and scan checks.
-- A clock is stopped low and only around a one-sided reset, and it starts
-  again after the release. A clock that starts again while the reset is
-  still asserted, or that stops in mid-transfer without a reset, is not run.
+- In ``tisc_tb`` a clock is stopped low and only around a one-sided reset,
+  and it starts again after the release. ``tisc_apb_reset_tb`` also starts
+  ``clk`` again while ``apb_rst_n`` is asserted. A clock that stops in
+  mid-transfer without a reset is not run.
+- ``tisc_apb_reset_tb`` runs under sign-off's coverage and mutant checks
+  only, so it is not simulated on the netlists, and its runs are left out
+  of a ``--release`` run. In ``tvalid_edges`` the far lane is in every pair,
+  so the pairing of words with selection words is not exercised there, and
+  skew updates are off, so its skew sum holds trivially. Each run uses the
+  default seed.
+- No reset test runs with ``test_mode`` high, where the reset synchronizers
+  are bypassed and the reset rules of the interface specification do not
+  hold.
 - The values of ``apb_prdata`` and ``apb_pslverr`` while ``apb_pready`` is
   low are not checked, because the interface specification gives none.
 - The converter changes its latency when software writes LATENCY, so the

@@ -33,7 +33,7 @@ reason = "asserted asynchronously, released by the two-stage reset synchronizer 
 scheme = "reset"
 from = ["apb_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously, released by two-stage reset synchronizers on apb_clk and on clk; the clk one blocks configuration loads while the APB registers reset"
+reason = "asserted asynchronously, released by two-stage reset synchronizers on apb_clk and on clk; the clk one blocks configuration loads and holds the acknowledge at once, before the APB registers reset, and reaches the stream and the estimator updates only through a two-stage synchronizer on clk"
 
 [[crossing]]
 scheme = "other"
@@ -83,6 +83,29 @@ reason = "read address held still by the APB side while the request is high, tak
 scheme = "qualified"
 from = ["*read_hold_value", "*read_hold_valid"]
 reason = "read-hold register, held still until the next request and taken by the APB side on the synchronized acknowledge"
+
+# APB RESET SEEN FROM CLK
+[[extra_bench]]
+top = "tisc_apb_reset_tb"
+files = ["tb/tisc_reference.sv", "tb/tisc_apb_reset_tb.sv"]
+plusargs = ["+test=tvalid_edges +apb_period_ns=20", "+test=resend_after_stop +apb_period_ns=20",
+            "+test=copy_in_reset +apb_period_ns=20", "+test=tvalid_edges +apb_period_ns=8",
+            "+test=resend_after_stop +apb_period_ns=8", "+test=copy_in_reset +apb_period_ns=8",
+            "+test=resend_after_stop +apb_period_ns=3.9"]
+
+# Each patch undoes one mend of how the clk side sees apb_rst_n. The first is also seen by the main
+# bench, the other two only by the extra bench, which runs under coverage.
+[[fault]]
+patch = "tests/cases/apb_reset_unsynchronized_hold.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/apb_reset_acknowledge_follows.patch"
+fails = "coverage"
+
+[[fault]]
+patch = "tests/cases/apb_reset_copy_after_load.patch"
+fails = "coverage"
 
 # UNREAD INPUTS
 [[allow]]
