@@ -558,6 +558,120 @@ for {set pass 1} {$pass <= 10} {incr pass} {
   }
 }
 
+# SETUP REPAIR BY CLONING
+# A logic gate on the worst path of an endpoint below zero that already has its largest size and
+# drives four or more loads gets a copy beside it, which takes the half of its loads with the
+# least slack. In run release-14 an sg13g2_o21ai_1 of the IHP selector, a cell with one size,
+# drove eight code bits in 0.61 ns, and sizing alone left -0.073 ns. The copy's net has no wire
+# until the ECO routes it, so the figures before routing are estimates, and the check after
+# routing judges the result. Buffers and inverters are not copied: a copy of a broadcast buffer
+# loads the net ahead of it, and in the same run copies on the estimator's update nets turned
+# +0.021 ns into -0.090 ns once routed.
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clone_gate {inst loads name} {
+  set clone [odb::dbInst_create $::block [$inst getMaster] $name]
+  $clone setLocation {*}[$inst getLocation]
+  $clone setOrient [$inst getOrient]
+  $clone setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block ${name}_net]
+  foreach iterm [$inst getITerms] {
+    set copy [$clone findITerm [[$iterm getMTerm] getName]]
+    if {[$iterm isOutputSignal]} {
+      $copy connect $net
+    } elseif {[$iterm getNet] ne "NULL"} {
+      $copy connect [$iterm getNet]
+    }
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  return $clone
+}
+
+proc remove_clone {clone original_net loads} {
+  set net [[output_iterm $clone] getNet]
+  foreach load $loads {
+    $load disconnect
+    $load connect $original_net
+  }
+  odb::dbInst_destroy $clone
+  odb::dbNet_destroy $net
+}
+
+set single_stages {}
+foreach cell [get_lib_cells *] {
+  if {[$cell is_buffer] || [$cell is_inverter]} {
+    lappend single_stages [get_name $cell]
+  }
+}
+set cloned 0
+set rewired_nets {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set paths [failing_paths]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set gained 0
+  foreach path $paths {
+    lassign $path endpoint cells
+    if {[get_property $endpoint slack_max] >= 0} {
+      continue
+    }
+    foreach inst $cells {
+      if {[get_property $endpoint slack_max] >= $setup_margin} {
+        break
+      }
+      set master [$inst getMaster]
+      set family [cell_family [$master getName]]
+      if {[$master isSequential] || [$inst isDoNotTouch] || ![dict exists $families $family]
+          || [$master getName] in $single_stages
+          || [lindex [dict get $families $family] end] ne [$master getName]} {
+        continue
+      }
+      set output [output_iterm $inst]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set net [$output getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [list $iterm [get_property [sta::find_pin [$iterm getName]] slack_max]]
+        }
+      }
+      if {[llength $loads] < 4 || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set worst [lrange [lsort -real -index 1 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+      set moved [lmap load $worst {lindex $load 0}]
+      set before [get_property $endpoint slack_max]
+      set setup_floor [lindex [worst_slacks] 0]
+      set clone [clone_gate $inst $moved eco_clone_[expr {$cloned + 1}]]
+      if {[get_property $endpoint slack_max] > $before + $resolution && [acceptable $setup_floor]} {
+        incr cloned
+        set gained 1
+        dict set rewired_nets [$net getName] $net
+      } else {
+        remove_clone $clone $net $moved
+      }
+    }
+  }
+  puts [format "eco: cloning pass %d, %d endpoints under the margin, %d gates cloned so far" \
+    $pass [llength $paths] $cloned]
+  if {!$gained} {
+    break
+  }
+}
+
 # HOLD REPAIR BY DELAY CELLS
 # A buffer goes ahead of each endpoint that misses hold, in the smallest size that meets the
 # margin without taking setup below its own margin, or else in the size that leaves the most
@@ -686,7 +800,8 @@ dict for {net loads} $slew_loads {
   }
   incr split
 }
-add_lines [list "sizing: $resized cells resized" "hold: $inserted buffers on [llength [lsort -unique $hold_pins]] endpoints" \
+add_lines [list "sizing: $resized cells resized" "cloning: $cloned gates cloned" \
+  "hold: $inserted buffers on [llength [lsort -unique $hold_pins]] endpoints" \
   "slew: $split buffers on [dict size $slew_loads] nets" "estimated on the old wires" {*}[slack_lines]]
 lassign [worst_slacks] setup hold_fast hold_slow
 if {$setup < 0 || $hold_fast < 0 || $hold_slow < 0} {
@@ -720,7 +835,8 @@ foreach inst $locked {
 check_placement -verbose
 
 # WIRES OF CHANGED NETS
-set nets {}
+# The nets that gave loads to a clone are routed again as well.
+set nets $rewired_nets
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
