@@ -286,7 +286,10 @@ Findings
        SS and 27 over 60 ps at TT, on the lane band's top net, which drives
        the 24 lane gates, and on two gates' outputs, up to 109.9 ps. Sign-off's
        figure at the registers' clock pins was 50.7 ps. ASAP7's release 1.3
-       is held back for it, and the tree stage is to be mended.
+       is held back for it, and the tree stage is to be mended. Run
+       release-14, with the same tree stage: IHP passed (181.4 ps, 118.6 ps),
+       and ASAP7 failed on the same nets (20 pins over 85 ps at SS, 27 over
+       60 ps at TT, up to 105.8 ps).
    * - C3
      - note
      - The stock tree's 1,495 cells on IHP, mostly sg13g2_buf_16, held about

@@ -3,10 +3,9 @@ Cumbres-TISC integration notes
 
 Cumbres-TISC is a flat hard block, one per converter channel, with a notch at
 its southwest corner that holds the converter's clock-phase generator. The
-same RTL is delivered on two kits. Release 1.3 re-implements both kits from
-the RTL, with release 1.2's STATUS correction in it, and rebuilds their clock
-networks for power. It is signed off on IHP SG13G2 and not on ASAP7, so the
-chip takes:
+same RTL is delivered on two kits. Release 1.4 repairs how the block's
+``clk`` side sees ``apb_rst_n`` and re-implements both kits from the RTL. It
+is signed off on IHP SG13G2 and not on ASAP7, so the chip takes:
 
 .. list-table::
    :header-rows: 1
@@ -22,16 +21,17 @@ chip takes:
      - signed off
      - release-10
    * - IHP SG13G2, ``clk`` 183 MHz, ``apb_clk`` 50 MHz
-     - ``tisc_sg13g2`` (release 1.3)
-     - ``handoff/sg13g2/`` of commit 1b3cd36
+     - ``tisc_sg13g2`` (release 1.4)
+     - ``handoff/sg13g2/`` of the release 1.4 commit
      - signed off
-     - release-13
+     - release-14
 
-``handoff/asap7/`` at HEAD holds release 1.3's ASAP7 views (run
-release-13). Sign-off's checks pass on that layout, but our own clock slew
-check does not (see below), so they are not for a chip yet. The outline, the
-notch and every pin stay as in release 1.2 on both kits: ``make handoff``
-compared each new abstract with release 1.2's and found them equal.
+``handoff/asap7/`` at HEAD holds release 1.4's ASAP7 views (run
+release-14). That layout fails our clock slew check and sign-off's
+comparison of the final netlist with the RTL (see below), so its views are
+not for a chip yet. The outline, the notch and every pin stay as in release
+1.2 on both kits: ``make handoff`` compared each new abstract with release
+1.2's and found them equal.
 
 In both products the cell, the LEF macro and the netlist module are named
 ``tisc``. Ports, registers and their behaviour are given in the Cumbres-TISC
@@ -40,6 +40,75 @@ Cumbres-TISC specification. Every figure below names the run that produced
 it. Figures of run release-9 were measured by ``make handoff`` on release
 1.1's layouts, which release 1.2's ECO levels repeat (run release-10); those
 of run release-13 on release 1.3's.
+
+Changes in release 1.4
+----------------------
+
+For software and the stream's receiver, ``apb_rst_n`` alone now acts on the
+``clk`` side at ``clk`` edges (interface specification, Resets):
+
+- The stream and the estimator updates stop at the third ``clk`` edge after
+  the assertion, not at the assertion, and ``m_axis_tvalid`` and
+  ``m_axis_tdata`` stop together there. An update due at the first or second
+  edge is still applied.
+- The ``clk`` side loads nothing from the assertion up to its fourth edge
+  after the release. The resend of the defaults is always loaded before it
+  is acknowledged, also when ``clk`` was stopped through the reset, so
+  STATUS reads 0x1 until then, and the ``clk`` side never copies the
+  resetting APB registers.
+
+For the chip:
+
+- ``apb_rst_n`` no longer reaches ``m_axis_tvalid`` without a register, so
+  the shift models lose that arc. The func models' checks of ``apb_rst_n``
+  against both clocks stay.
+- Both layouts are new, from the repaired RTL, with release 1.3's clock
+  network. The mean arrivals at the block's registers, from ``make
+  handoff`` on run release-14, counted from the edge at the block's clock
+  pin:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Kit and corner
+       - ``clk``, release 1.3 / 1.4
+       - ``apb_clk``, release 1.3 / 1.4
+     * - ASAP7 SS
+       - 265.8 / 266.8 ps
+       - 181.3 / 180.6 ps
+     * - ASAP7 TT
+       - 195.5 / 196.1 ps
+       - 126.7 / 126.2 ps
+     * - ASAP7 FF
+       - 155.8 / 156.3 ps
+       - 96.3 / 95.9 ps
+     * - IHP slow
+       - 1.847 / 1.950 ns
+       - 1.027 / 1.029 ns
+     * - IHP typical
+       - 1.170 / 1.225 ns
+       - 0.649 / 0.650 ns
+     * - IHP fast
+       - 0.793 / 0.822 ns
+       - 0.433 / 0.433 ns
+
+  Sign-off's port register spread is 21.9 ps on ASAP7 and 0.146 ns on IHP,
+  within 44 ps and 0.3 ns.
+- Every Liberty model and SDC file changes with the new layouts. ASAP7's
+  abstract is unchanged, and IHP's changes only in the antenna data of its
+  pins. The supply pins and feed points are unchanged. The static IR drop is
+  1.30% (ASAP7) and 1.52% (IHP), and in sign-off's power report on the
+  workload at the typical corner the block takes 36.06 mW (ASAP7) and
+  124.77 mW (IHP), of which the clock network 3.72 mW and 17.02 mW, all
+  from run release-14.
+- The hand-off test of run release-14 passes on both kits at every corner
+  and in both modes with no optimism: the largest pessimism is 3.24 ps
+  on ASAP7 (bound 3.28 ps) and 9.8 ps on IHP (bound 10.9 ps).
+
+ASAP7's release 1.4 layout fails our clock slew check, as release 1.3's did
+(27 clock-network pins over the typical bar of 60 ps, up to 98.1 ps at TT,
+at the lane clock gates' clock pins and at two gates' outputs), and
+sign-off's ``rtl`` check (project README, Open items). It stays unreleased.
 
 Changes in release 1.3
 ----------------------
@@ -98,10 +167,10 @@ included, behave as release 1.2's ECO levels do. For the chip:
   in both modes, with no optimism: the largest pessimism is 3.15 ps on ASAP7
   (bound 3.18 ps) and 6.0 ps on IHP (bound 6.9 ps).
 
-ASAP7's release 1.3 layout fails our clock slew check: 27 clock-network pins
-of ``clk`` and ``apb_clk`` read over the typical bar of 60 ps, up to 105.7 ps
-at TT, at the lane clock gates' clock pins and at two gates' outputs. It
-stays unreleased until the tree stage is mended.
+ASAP7's release 1.3 layout failed our clock slew check: 27 clock-network
+pins of ``clk`` and ``apb_clk`` read over the typical bar of 60 ps, up to
+105.7 ps at TT, at the lane clock gates' clock pins and at two gates'
+outputs. It was not released.
 
 Changes in release 1.2
 ----------------------
@@ -609,7 +678,7 @@ outputs change no earlier than it.
      - 665.5
      - 620.5
 
-.. list-table:: IHP SG13G2 (release-13), ns after the edge at the clock pin
+.. list-table:: IHP SG13G2 (release-14), ns after the edge at the clock pin
    :header-rows: 1
 
    * - Corner
@@ -619,23 +688,23 @@ outputs change no earlier than it.
      - ``sel_phase`` valid by
      - stream valid by
    * - slow, 1.08 V, 125 C
-     - 1.847
-     - 1.027
-     - 4.047
-     - 4.861
-     - 4.611
+     - 1.950
+     - 1.029
+     - 4.150
+     - 4.964
+     - 4.714
    * - typical, 1.20 V, 25 C
-     - 1.170
-     - 0.649
-     - 3.370
-     - 4.184
-     - 3.934
+     - 1.225
+     - 0.650
+     - 3.425
+     - 4.239
+     - 3.989
    * - fast, 1.32 V, -40 C
-     - 0.793
+     - 0.822
      - 0.433
-     - 2.993
-     - 3.807
-     - 3.557
+     - 3.022
+     - 3.836
+     - 3.586
 
 The APB ports work the same way against ``apb_clk``. Uncertainty (27 ps and
 8 ps on ASAP7, 165 ps and 50 ps on IHP) and the 5% derates are inside the

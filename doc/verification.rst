@@ -580,10 +580,12 @@ STATUS read exactly:
   exactly 0x2 when idle, and 0x3 right after a write that met a transfer in
   the ``apb`` run.
 
-This bench is frozen for release 1.3, and new tests go into new files. On
-release 1.1's RTL it failed in every one of the 48 random runs (release 1.2's
-records). At HEAD, ``signoff run ... --only lock,design,bench,coverage,mutants``
-passes on both kits with every mutant caught but control mutant 94 (see below),
+This bench changes only where the ``clk`` side's view of ``apb_rst_n``
+moved in release 1.4, and new tests go into new files. On release 1.1's RTL
+it failed in every one of the 48 random runs (release 1.2's records). At
+commit a45c593, ``signoff run ... --only lock,design,bench,coverage,mutants``
+passes on both kits with every mutant caught but one control mutant (number
+93 in that draw, see below),
 and ``make reset-random`` passes 48 of 48 runs with nothing listed in
 ``tb/pending``.
 
@@ -609,8 +611,8 @@ What is not covered
   reach. The one cycle in which the APB registers still change after the
   fall of ``apb_rst_n`` (the SKEW_SHIFT write held on the bus in
   ``reset_apb``) falls inside the window in which the ``clk`` side loads
-  nothing, so it is seen at no port at any ratio. Mutant 94, which takes
-  that write into SKEW_SHIFT, therefore survives on both kits. We found no
+  nothing, so it is seen at no port at any ratio. The control mutant that
+  takes that write into SKEW_SHIFT (``write_now`` stuck at 1 there), therefore survives on both kits. We found no
   legal stimulus that shows it, and the only ones that would (a shorter
   ``apb_rst_n`` or ``test_mode`` high) are outside the interface. With the
   mutant in a copy of the RTL, the runs from a random start (seeds 1 to 8 on
@@ -619,8 +621,9 @@ What is not covered
   each step of the handshake, the fewest that the specification allows. A
   slave that serves reads up to about one edge per step before its resend
   has ended therefore passes. The bound is applied after ``apb_rst_n``
-  only. Mutant 104, which serves accumulator reads while the resend is in
-  flight, is caught by ``reset_apb`` on both kits.
+  only. The control mutant that ends the resend's flight early
+  (``config_releasing && !config_acknowledge_sync`` stuck at 1) is caught on
+  both kits.
 - The random start is simulated on the RTL at four seeds and on the final
   netlists at one seed, in ``reset_minimum`` and ``reset_clock_stop`` only.
   The gate-level runs of sign-off start from random values too, but with the

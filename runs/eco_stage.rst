@@ -31,6 +31,12 @@ over 20 GB on ASAP7 after it has run. Every session adds its lines to
   worst setup slack worse, or takes hold below the smaller of its slack before
   the ECO and the hold margin. Sequential cells keep their size, so that no
   clock net is rerouted.
+- Where sizing leaves an endpoint below zero, a logic gate on its worst path
+  that already has its largest size and drives four or more loads gets a
+  copy beside it, which takes the half of the loads with the least slack.
+  The copy is kept if that endpoint gains and the same acceptance holds as
+  for sizing. Buffers and inverters are not copied. The net that gave up the
+  loads is routed again with the others (added in run release-14).
 - Hold is repaired by buffers. Each endpoint with negative hold slack gets the
   smallest buffer that meets the hold margin without taking setup below its
   margin, up to four in a row.

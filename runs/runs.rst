@@ -521,13 +521,44 @@ before detailed routing. Area is the cell area of the placed design.
      - 0 router violations, DRC passed
      - 8,268 um2, 60,997 cells
      - `Clock network for power <clock_network.rst>`_
+   * - release-14
+     - IHP
+     - make signoff from a clean clone at 9a5eb87 (apb_rst_n through a second synchronizer); the timing repair's chain removal took the selector from +0.045 to -0.187 ns, and the ECO's sizing reached -0.073 ns and stopped
+     - -0.176 ns (flow, routed, slow)
+     - -0.417 ns
+     - +0.034 ns (fast)
+     - 0
+     - 0 router violations
+     - 1.036 mm2
+     - `APB reset seen from clk <apb_reset_sync.rst>`_
+   * - release-14
+     - IHP
+     - ECO stage with gate copies: copies of buffers too gave -0.090 ns after the ECO route; logic gates alone (0e23b7b), one copy and 14 cells resized, gave +0.033 ns; then make signoff: every sign-off check passes but the committed views, our checks pass
+     - +0.033 ns (sign-off, slow)
+     - 0
+     - +0.035 ns (fast)
+     - 0
+     - 0 router violations, DRC passed
+     - 1.036 mm2, 67,344 cells
+     - `APB reset seen from clk <apb_reset_sync.rst>`_
+   * - release-14
+     - ASAP7
+     - make signoff from the same clone at 9a5eb87, the ECO stage a copy of the routed layout: sign-off's rtl check and our clock slew check fail
+     - +35.9 ps (sign-off, SS)
+     - 0
+     - +4.3 ps (SS)
+     - 0
+     - 0 router violations, DRC passed
+     - 8,283 um2, 61,158 cells
+     - `APB reset seen from clk <apb_reset_sync.rst>`_
 
 "Not kept" marks a figure that the run printed but that was not saved before
 the next run replaced its reports. The placed pictures of place-repair are
 ``asap7_placed.png`` and ``sg13g2_placed.png``, the routed pictures of
 release-2 and release-3 are ``asap7_routed.png`` and ``sg13g2_routed.png``,
 those of release-13 are ``asap7_release13_routed.png`` and
-``sg13g2_release13_routed.png``, and the final cells by unit, the same in release-7 to release-10, are
+``sg13g2_release13_routed.png``, those of release-14 are
+``asap7_release14_routed.png`` and ``sg13g2_release14_routed.png``, and the final cells by unit, the same in release-7 to release-10, are
 ``asap7_units.png`` and ``sg13g2_units.png``. The STATUS ECO's regions in
 release-10 are ``asap7_eco_region.png`` and ``sg13g2_eco_region.png``. The
 reference model's loop studies are in the ``model_*.txt`` excerpts. The

@@ -3,19 +3,19 @@ tisc_asap7,bench_convergence_cycles,7397
 tisc_asap7,bench_latency_cycles,12
 tisc_asap7,bench_planted_skew_codes,64
 tisc_asap7,bench_samples_per_cycle,12
-tisc_asap7,cell_area_um2,8268.33
+tisc_asap7,cell_area_um2,8283.15
 tisc_asap7,core_area_um2,17917
 tisc_asap7,die_area_um2,18500.1
-tisc_asap7,excepted_endpoints,2900
+tisc_asap7,excepted_endpoints,2498
 tisc_asap7,exceptions,21
-tisc_asap7,hold_slack_ns,0.001837
+tisc_asap7,hold_slack_ns,0.004327
 tisc_asap7,max_delays_ns,15.8888
 tisc_asap7,period_ns,0.8888
-tisc_asap7,power_mw,35.9926
-tisc_asap7,setup_slack_ns,0.037854
-tisc_asap7,synth_cells,59099
+tisc_asap7,power_mw,36.0616
+tisc_asap7,setup_slack_ns,0.035856
+tisc_asap7,synth_cells,59101
 tisc_asap7,timed_endpoints,31491
-tisc_asap7,wire_length_um,267931
+tisc_asap7,wire_length_um,269015
 tisc_asap7_eco,bench_convergence_cycles,7397
 tisc_asap7_eco,bench_latency_cycles,12
 tisc_asap7_eco,bench_planted_skew_codes,64
@@ -37,19 +37,19 @@ tisc_sg13g2,bench_convergence_cycles,7450
 tisc_sg13g2,bench_latency_cycles,12
 tisc_sg13g2,bench_planted_skew_codes,64
 tisc_sg13g2,bench_samples_per_cycle,12
-tisc_sg13g2,cell_area_um2,1.03724e+06
+tisc_sg13g2,cell_area_um2,1.03649e+06
 tisc_sg13g2,core_area_um2,2.38231e+06
 tisc_sg13g2,die_area_um2,2.42959e+06
-tisc_sg13g2,excepted_endpoints,2904
+tisc_sg13g2,excepted_endpoints,2500
 tisc_sg13g2,exceptions,21
-tisc_sg13g2,hold_slack_ns,0.019261
+tisc_sg13g2,hold_slack_ns,0.035118
 tisc_sg13g2,max_delays_ns,65.464
 tisc_sg13g2,period_ns,5.464
-tisc_sg13g2,power_mw,124.458
-tisc_sg13g2,setup_slack_ns,0.05459
-tisc_sg13g2,synth_cells,54615
-tisc_sg13g2,timed_endpoints,31290
-tisc_sg13g2,wire_length_um,2.74215e+06
+tisc_sg13g2,power_mw,124.766
+tisc_sg13g2,setup_slack_ns,0.032925
+tisc_sg13g2,synth_cells,54629
+tisc_sg13g2,timed_endpoints,31289
+tisc_sg13g2,wire_length_um,2.73252e+06
 tisc_sg13g2_eco,bench_convergence_cycles,7450
 tisc_sg13g2_eco,bench_latency_cycles,12
 tisc_sg13g2_eco,bench_planted_skew_codes,64

@@ -39,8 +39,8 @@ set input_min 0
 # CLOCK ARRIVALS
 # Each budget counts from the clock's arrival at one register, the one nearest the mean
 # arrival of that clock's registers at every corner of the routed block.
-set clk_arrival [list -clock clk -reference_pin [get_pins {u_backend/corrector\[0\].unit/derivative\[10\]$_DFF_P_/CLK}]]
-set apb_arrival [list -clock apb_clk -reference_pin [get_pins {u_control/u_apb_registers/reg_offset_value\[122\]$_SDFFE_PP0P_/CLK}]]
+set clk_arrival [list -clock clk -reference_pin [get_pins {u_backend/corrector\[11\].unit/r9_product_top\[5\]$_DFF_P_/CLK}]]
+set apb_arrival [list -clock apb_clk -reference_pin [get_pins {u_control/u_apb_registers/reg_skew_value\[32\]$_SDFFE_PP0P_/CLK}]]
 
 # LANE INPUTS
 set lane_inputs [get_ports {lane_data[*] lane_busy[*]}]
@@ -94,8 +94,11 @@ set_input_delay {*}$clk_arrival -min $input_min $test_inputs
 # also clears m_axis_tvalid straight away, so its paths get one clk period and no hold check.
 set_max_delay -ignore_clock_latency 888.8 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-# apb_rst_n works the same way on apb_pready, with one apb_clk period. Its clk-side
-# synchronizer also clears m_axis_tvalid straight away, which gets one clk period.
+# apb_rst_n works the same way on apb_pready, with one apb_clk period. On the clk side it
+# clears a reset synchronizer, whose output blocks configuration loads and holds the acknowledge
+# at once and feeds the two-stage synchronizer that holds the stream and the updates. One clk
+# period bounds those paths, well inside the two apb_clk periods before the APB registers start
+# to reset, and the synchronizer takes any timing of its input.
 set_max_delay -ignore_clock_latency 5000 -from [get_ports apb_rst_n]
 set_max_delay -ignore_clock_latency 888.8 -from [get_ports apb_rst_n] -to [get_clocks clk]
 set_false_path -hold -from [get_ports apb_rst_n]

@@ -32,8 +32,8 @@ set_load 0.020 [all_outputs]
 # CLOCK ARRIVALS
 # Each budget counts from the clock's arrival at one register, the one nearest the mean
 # arrival of that clock's registers at every corner of the routed block.
-set clk_arrival [list -clock clk -reference_pin [get_pins {u_shuffle/launch_x\[1\]\[21\]$_DFF_P_/CLK}]]
-set apb_arrival [list -clock apb_clk -reference_pin [get_pins {u_control/u_apb_registers/reg_offset_ovr\[7\]$_SDFFE_PP0P_/CLK}]]
+set clk_arrival [list -clock clk -reference_pin [get_pins {u_shuffle/group_sum\[0\]\[22\]$_DFF_P_/CLK}]]
+set apb_arrival [list -clock apb_clk -reference_pin [get_pins {u_control/u_apb_registers/reg_skew_value\[82\]$_SDFFE_PP0P_/CLK}]]
 
 # CLK PORTS
 set clk_inputs [get_ports {lane_data[*] lane_busy[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
