@@ -260,9 +260,9 @@ Resets
        been acknowledged. The ``clk`` side loads no configuration from the
        assertion up to its fourth edge after the release. An update due at
        the first or second ``clk`` edge after the assertion is still
-       applied, and from the third edge until the ``clk`` side loads the resend, no sample
-       cycle is valid, ``m_axis_tvalid`` is low and no estimator update is
-       applied. The resend clears RUN, so the stream stays stopped until
+       applied, and from the third edge until the ``clk`` side loads the
+       resend, no sample cycle is valid, ``m_axis_tvalid`` is low and no
+       estimator update is applied. The resend clears RUN, so the stream stays stopped until
        software sets RUN. The accumulators keep their values.
      - at least two periods of ``apb_clk``
    * - both
@@ -273,9 +273,8 @@ Resets
 This section holds with ``scan_en`` and ``test_mode`` low, as in functional
 use, since ``test_mode`` bypasses the reset synchronizers. An assertion or a
 release that meets the setup window of a ``clk`` edge can move the ``clk``
-edge counts in this section by one. While ``rst_n`` is
-low, ``sel_phase`` carries the reset word from the second ``clk`` edge after
-the assertion. The first cycle after reset follows the third ``clk`` edge
+edge counts in this section by one. While ``rst_n`` is low, ``sel_phase``
+carries the reset word from the second ``clk`` edge after the assertion. The first cycle after reset follows the third ``clk`` edge
 after the release (the first with ``test_mode`` high).
 
 A reset of one domain needs no cycles of the other clock, which may be
@@ -295,8 +294,10 @@ The stream obeys two rules around the resets:
   ``clk`` side has loaded the resend that follows it. It falls without
   waiting for a ``clk`` edge when ``rst_n`` is asserted, and changes only at
   ``clk`` edges under ``apb_rst_n`` alone.
-- ``m_axis_tdata`` is zero whenever the word is invalid, except that it is
-  zero only from the second ``clk`` edge after the assertion of ``rst_n``.
+- ``m_axis_tdata`` is zero whenever the word is invalid. After the assertion
+  of ``rst_n``, ``m_axis_tdata`` is zero from the second ``clk`` edge after
+  the assertion, so it may still carry data before that edge while
+  ``m_axis_tvalid`` is already low.
 
 After its own reset the APB side sends the whole configuration once. After a
 ``clk`` reset alone it sends it again when it sees CONFIGURED low. Until that

@@ -631,20 +631,20 @@ from the third edge no accumulator is written, ``m_axis_tvalid`` is low and
 at the first edge moves this by one edge. Loads stay blocked until both
 synchronizers have released, at the fourth ``clk`` edge after the release of
 ``apb_rst_n``, so the load of the resend always ends the hold. All of this
-holds with ``test_mode`` low, as in functional use: ``test_mode`` bypasses the
-first synchronizer, and a pulse of ``apb_rst_n`` while ``clk`` is stopped then
+holds with ``test_mode`` low, as in functional use. ``test_mode`` bypasses the
+first synchronizer, so a pulse of ``apb_rst_n`` while ``clk`` is stopped then
 never reaches the second.
 
 A load at the first ``clk`` edge after the assertion can be caught half-way
 and leave a copy that mixes, bit by bit, the previous configuration with the
-transfer in flight. The APB registers are still stable then: a load needs
-the request high, and with the request high the APB registers reset at the
-third ``apb_clk`` edge after the assertion, at least two ``apb_clk`` periods
-(1.36 ``clk`` periods at the lowest clock ratio) after it. No word
-formed under that copy ever leaves: words shaped by the copy reach R12 ten
-edges after the load at the earliest, the stream stops at the third, the
-resend overwrites every copy register before the hold ends, and it clears
-RUN, so nothing is valid until software loads a new configuration. The copy
+transfer in flight. The APB registers are still stable then, because a load
+needs the request high, and with the request high the APB registers reset at
+the third ``apb_clk`` edge after the assertion, at least two ``apb_clk``
+periods (1.36 ``clk`` periods at the lowest clock ratio) after it. No word
+formed under that copy ever leaves. Words shaped by the copy reach R12 ten
+edges after the load at the earliest, while the stream stops at the third.
+The resend overwrites every copy register before the hold ends, and it
+clears RUN, so nothing is valid until software loads a new configuration. The copy
 can only steer the commit of the updates at the second edge (and the third,
 for an assertion in the setup window), and that commit is one signal for both
 lanes of the pair, so the accumulator sums hold. The copy's flip-flops have
