@@ -281,6 +281,27 @@ power-sources: $(foreach kit,$(KITS),sources-$(kit))
 signoff:
 	$(MAKE) -j2 -k --no-print-directory signoff-asap7 signoff-sg13g2
 
+# APB RESET BENCH
+# The extra bench of how clk sees apb_rst_n, built and run as sign-off runs a bench. Sign-off runs
+# it only under coverage and mutants, where a failing run is an error and not a failing item, so
+# its faults name this target instead.
+APB_RESET_OUT := $(BUILD)/apb_reset_bench
+APB_RESET_RUNS := +test=tvalid_edges +test=resend_after_stop +test=copy_in_reset
+
+.PHONY: apb-reset-bench
+apb-reset-bench:
+	@rm -rf $(APB_RESET_OUT) && mkdir -p $(APB_RESET_OUT)
+	verilator --binary --timing --build-jobs $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module tisc_apb_reset_tb -Mdir $(APB_RESET_OUT)/obj \
+	  -o bench $(RTL_FILES) tb/tisc_reference.sv tb/tisc_apb_reset_tb.sv > $(APB_RESET_OUT)/build.log 2>&1
+	@failed=0; \
+	for run in $(APB_RESET_RUNS); do for apb in 5 1.2; do \
+	  name=$${run#+test=}_$$apb; \
+	  $(APB_RESET_OUT)/obj/bench $$run +apb_period_ns=$$apb +period_ns=0.8888 > $(APB_RESET_OUT)/$$name.log 2>&1; \
+	  if [ "$$(grep -v '^- ' $(APB_RESET_OUT)/$$name.log | tail -n 1)" = "BENCH PASS" ]; then echo "apb-reset-bench: PASS $$name"; \
+	  else echo "apb-reset-bench: BENCH FAIL $$name: $$(grep -m 1 ERROR $(APB_RESET_OUT)/$$name.log)"; failed=1; fi; \
+	done; done; \
+	exit $$failed
+
 # HAND-OFF
 include handoff.mk
 include reset.mk

@@ -332,7 +332,11 @@ runs it as an extra bench under coverage and mutants, at the product ratio
 and at a fast ``apb_clk``, and the lowest ratio for ``resend_after_stop``.
 Each of its three runs fails on a copy of the RTL with one of the mends of
 release 1.4 undone, by the patches ``tests/cases/apb_reset_*.patch``, which
-sign-off's faults check plants.
+sign-off's faults check plants. Under coverage a failing run is an error and
+not a failing item, so for the two patches that only this bench sees, the
+faults check runs ``make apb-reset-bench``, which builds the bench with
+Verilator and runs its three tests at ``apb_clk`` periods of 5 ns and 1.2 ns
+against the ASAP7 ``clk``.
 
 .. list-table::
    :header-rows: 1

@@ -94,18 +94,23 @@ plusargs = ["+test=tvalid_edges +apb_period_ns=5", "+test=resend_after_stop +apb
             "+test=resend_after_stop +apb_period_ns=0.63"]
 
 # Each patch undoes one mend of how the clk side sees apb_rst_n. The first is also seen by the main
-# bench, the other two only by the extra bench, which runs under coverage.
+# bench. The other two are seen only by the extra bench, which sign-off runs under coverage, where a
+# failing run is an error and not a failing item, so make runs that bench for them.
 [[fault]]
 patch = "tests/cases/apb_reset_unsynchronized_hold.patch"
 fails = "bench"
 
 [[fault]]
+name = "apb_reset_acknowledge_follows"
 patch = "tests/cases/apb_reset_acknowledge_follows.patch"
-fails = "coverage"
+command = "make apb-reset-bench"
+says = "BENCH FAIL resend_after_stop"
 
 [[fault]]
+name = "apb_reset_copy_after_load"
 patch = "tests/cases/apb_reset_copy_after_load.patch"
-fails = "coverage"
+command = "make apb-reset-bench"
+says = "BENCH FAIL copy_in_reset"
 
 # UNREAD INPUTS
 [[allow]]
