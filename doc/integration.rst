@@ -38,8 +38,9 @@ In both products the cell, the LEF macro and the netlist module are named
 interface specification, and sizes, budgets and the floorplan in the
 Cumbres-TISC specification. Every figure below names the run that produced
 it. Figures of run release-9 were measured by ``make handoff`` on release
-1.1's layouts, which release 1.2's ECO levels repeat (run release-10); those
-of run release-13 on release 1.3's.
+1.1's layouts, which release 1.2's ECO levels repeat (run release-10), those
+of run release-13 on release 1.3's, and those of run release-14 on release
+1.4's.
 
 Changes in release 1.4
 ----------------------
@@ -586,7 +587,7 @@ measured the IR drop, and the hand-off test checks that they agree.
    * - IHP SG13G2
      - TopMetal1 on the north edge and on the south edge east of the notch
      - 35 / 35
-     - 1.50% (release-13), limit 3%
+     - 1.52% (release-14), limit 3%
 
 The notch walls carry no supply pins. The block's IR drop assumes that the
 chip feeds it at these points only, and the drop of the chip's own grid up
