@@ -22,7 +22,7 @@ is signed off on IHP SG13G2 and not on ASAP7, so the chip takes:
      - release-10
    * - IHP SG13G2, ``clk`` 183 MHz, ``apb_clk`` 50 MHz
      - ``tisc_sg13g2`` (release 1.4)
-     - ``handoff/sg13g2/`` of the release 1.4 commit
+     - ``handoff/sg13g2/`` of commit bd423ba
      - signed off
      - release-14
 

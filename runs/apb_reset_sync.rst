@@ -223,3 +223,28 @@ check on scratch copies:
 ``equiv`` (final netlist against synthesis) and the gate-level runs of the
 bench pass on ASAP7, and ``rtl`` passes on IHP. The cause is not found, and
 the miss is listed in ``tb/pending``.
+
+Release commit
+--------------
+
+The views of release-14 were committed in 3c1a6f1 and the clone taken on at
+that commit. Its ``make signoff RECORD=1`` was stopped once the faults check
+had failed on ASAP7: the two patches that only the extra bench sees made its
+runs fail under coverage, which sign-off counts as an error and not as a
+failing item, so no item went from pass to fail. Those two faults now run
+``make apb-reset-bench`` (bd423ba), which builds and runs that bench with
+Verilator, and the faults check passed 3 of 3 on both kits.
+
+At bd423ba, in the same clone and build, ``make signoff RECORD=1`` and
+``make handoff`` ran again with no stage rebuilt, leaving
+``runs/signoff.csv`` and the views unchanged:
+
+::
+
+   SIGNOFF OPEN tisc_asap7 (not signed off): 28 passed; open: rtl; not applicable: frozen, macros, antenna, levels, record
+   SIGNOFF PASS tisc_sg13g2: 30 passed; not applicable: frozen, macros, levels, record
+   check_clock_slew: 126 failures                      (ASAP7; every other check of ours passed on both kits)
+   asap7 handoff test: passed
+   sg13g2 handoff test: passed
+
+``signoff run --release`` at bd423ba then gave SIGNOFF PASS on ``tisc_sg13g2`` (31 passed) and SIGNOFF FAIL on ``tisc_asap7`` (29 passed, ``rtl`` failed, since a release admits no listed miss).

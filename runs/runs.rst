@@ -551,6 +551,16 @@ before detailed routing. Area is the cell area of the placed design.
      - 0 router violations, DRC passed
      - 8,283 um2, 61,158 cells
      - `APB reset seen from clk <apb_reset_sync.rst>`_
+   * - release-14
+     - both
+     - make signoff RECORD=1 and make handoff again at bd423ba in the same clone and build (faults of the extra bench through make apb-reset-bench): IHP SIGNOFF PASS, ASAP7 SIGNOFF OPEN (rtl listed), our clock slew check fails on ASAP7 alone
+     - as above
+     - 0
+     - as above
+     - 0
+     - DRC passed on both
+     - as above
+     - `APB reset seen from clk <apb_reset_sync.rst>`_
 
 "Not kept" marks a figure that the run printed but that was not saved before
 the next run replaced its reports. The placed pictures of place-repair are
