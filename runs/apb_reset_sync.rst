@@ -247,4 +247,11 @@ At bd423ba, in the same clone and build, ``make signoff RECORD=1`` and
    asap7 handoff test: passed
    sg13g2 handoff test: passed
 
-``signoff run --release`` at bd423ba then gave SIGNOFF PASS on ``tisc_sg13g2`` (31 passed) and SIGNOFF FAIL on ``tisc_asap7`` (29 passed, ``rtl`` failed, since a release admits no listed miss).
+``signoff run --release`` at bd423ba then gave SIGNOFF PASS on
+``tisc_sg13g2`` (31 passed) and SIGNOFF FAIL on ``tisc_asap7`` (29 passed,
+``rtl`` failed, since a release admits no listed miss). What failed or was
+not run:
+
+- ASAP7's ``rtl`` check and our ASAP7 clock slew check, listed above.
+- The extra bench was not simulated on the netlists.
+- No reset test ran with ``test_mode`` high (design review R1).
