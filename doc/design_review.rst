@@ -33,7 +33,7 @@ Findings
        coefficients that travel with the neighbours, so that d vanishes only
        at the planted skews (specification, Estimator and Gain
        compensation).
-     - reference model's ramp-plant study, settling within half a code,
+     - reference model's ramp-plant study, settling within 0.55 code,
        and ``+test=workload`` with that plant
    * - O2
      - medium

@@ -234,7 +234,8 @@ after the ``apb_clk`` edge at which ``apb_pready`` rises for the write (the
 fourth when the request meets the first synchronizer stage's setup window).
 While both clocks run, ``apb_pready`` rises for an accumulator read at most
 4 ``clk`` periods plus 4 ``apb_clk`` periods after its access phase starts,
-or 8 plus 6 when it follows another accumulator read at once. For a write
+or 8 plus 6 when it follows another accumulator read with at most one idle
+``apb_clk`` cycle between them. For a write
 that finds a transfer in flight it rises at most 9 ``clk`` periods plus 8
 ``apb_clk`` periods after the access phase starts.
 

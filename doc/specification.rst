@@ -874,10 +874,9 @@ release 1.1's layout, and release 1.3 built both kits with it from ``rtl/``.
    * - Change
      - Reason
    * - The ``clk`` side gets a reset synchronizer of its own for
-       ``apb_rst_n``, which blocks configuration loads from the assertion.
-       From the assertion until the resend has been loaded no sample cycle
-       is valid, the words in flight are dropped and no estimator update is
-       applied.
+       ``apb_rst_n``, which blocks configuration loads. The stream and the
+       estimator updates are held from the reset until the resend has been
+       loaded, at the edges given under Resets.
      - Design review S5. An APB reset during a configuration load could
        leave a ``clk`` copy that mixed the previous configuration with
        default and changing bits, and the stream could be marked valid under

@@ -87,8 +87,8 @@ Rules checked in every run
   every cycle, and ``sel_phase`` is a legal selection word.
 - ``m_axis_tvalid`` falls within 2 ps of ``rst_n`` falling and is low in every
   cycle in which ``rst_n`` is low (finding L4).
-- ``m_axis_tvalid`` falls within 2 ps of ``apb_rst_n`` falling and stays low
-  until software has set RUN again.
+- ``m_axis_tvalid`` is low from the third ``clk`` edge after ``apb_rst_n`` is
+  asserted until software has set RUN again.
 - ``m_axis_tdata`` is zero while ``m_axis_tvalid`` is low, except in the two
   cycles after ``rst_n`` or ``apb_rst_n`` is asserted.
 - ``apb_pready`` falls within 2 ps of ``apb_rst_n`` falling and stays low
@@ -128,7 +128,8 @@ or sections of the two specifications.
        cycles or so. Each lane must stay within one code of its plant less the
        mean from the convergence cycle to the end, the lanes with fractional
        plants (21.33 and the like) included. Averages from cycle 16,000 within
-       half a code. Offsets within one code from cycle 16,000. Sums unchanged
+       half a code, tighter than the specification's 0.55 code. Offsets
+       within one code from cycle 16,000. Sums unchanged
        at the end. Prints ``samples_per_cycle``, ``latency_cycles`` (marker),
        ``convergence_cycles`` and ``planted_skew_codes``.
      - O1, O2, S3, and the requirement under Stimulus and convergence
@@ -181,7 +182,8 @@ or sections of the two specifications.
      - The first accumulator read ends with ``apb_pslverr`` and STATUS shows
        BUSY. No accumulator read returns OKAY before the resend can have
        ended. A waiting access is served after the reset, a write with OKAY.
-       The stream stops at once and stays off until RUN is written again
+       The stream stops at the third ``clk`` edge after the assertion and
+       stays off until RUN is written again
        after the latency. Accumulators keep their values. The ``clk`` side
        loads nothing while it sees ``apb_rst_n`` and never loads the
        abandoned resend, and the skew accumulators read back against the
@@ -394,7 +396,8 @@ Numbers used by the checks
      - requirement under Stimulus and convergence
    * - average on the ramp plant
      - half a code, from cycle 16,000
-     - the ramp plant is judged on the averaged coefficient
+     - the ramp plant is judged on the averaged coefficient, and the
+       testbench's bound is tighter than the specification's 0.55 code
    * - convergence limit
      - 30,000 cycles from the first valid word
      - requirement under Stimulus and convergence
