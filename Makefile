@@ -193,6 +193,9 @@ clock_slew = python3 scripts/check_clock_slew.py --kit $(1) --odb $(2) --parasit
 reset_gates = python3 scripts/reset_random.py $(CHECKS_OUT)/$(1)/reset_gates --netlist $(CHECKS_OUT)/$(1)/scan_flush/netlist.v \
   --kits $(1) --seeds 1 --tests reset_minimum reset_clock_stop --threads $(THREADS)
 
+# Sign-off's rtl check misjudges the ASAP7 reset synchronizer's set-type second stage once another
+# register read through QN is beside it, so on ASAP7 the same check also runs with the wrappers'
+# cells in the reference, and the small cases show the fault.
 # $(1) kit
 define kit_checks
 .PHONY: checks-$(1)
@@ -206,8 +209,16 @@ checks-$(1):
 	$(call clock_slew,$(1),$(BUILD)/$(1)/6_final.odb,$(CHECKS_OUT)/$(1)/clock_slew) || failed=1; \
 	$(call LAYOUT_CHECK_$(1),$(1)) || failed=1; \
 	python3 scripts/check_targets.py $(BUILD)/$(1)/6_final.odb flow/$(1)/config.mk $(BUILD)/signoff/tisc_$(1) || failed=1; \
+	$(if $(filter asap7,$(1)),python3 scripts/rtl_wrapped.py layout $(CHECKS_OUT)/$(1)/rtl_wrapped --threads $(THREADS) || failed=1; \
+	python3 scripts/rtl_wrapped.py cases $(CHECKS_OUT)/$(1)/rtl_cases --threads $(THREADS) || failed=1;) \
 	exit $$$$failed
 endef
+
+# The small cases of sign-off's rtl check alone, to try the tool again.
+.PHONY: rtl-cases
+rtl-cases:
+	@rm -rf $(CHECKS_OUT)/rtl_cases
+	python3 scripts/rtl_wrapped.py cases $(CHECKS_OUT)/rtl_cases --threads $(THREADS)
 
 $(foreach kit,$(KITS),$(eval $(call kit_checks,$(kit))))
 
