@@ -867,6 +867,11 @@ Changes since the freeze
 The outline is unchanged. The RTL has had three changes since the freeze,
 and ``rtl/`` holds all of them. Release 1.2 made the second as an ECO on
 release 1.1's layout, and release 1.3 built both kits with it from ``rtl/``.
+Release 1.4 built both kits with the third (run release-14), and the chip
+takes both layouts. The ASAP7 one is not signed off: its clock slew reaches
+105.8 ps at SS against the SDC's 85 ps, and sign-off's ``rtl`` check fails
+on a fault of the check, while the same check with the wrappers' cells in
+the reference passes.
 
 .. list-table::
    :header-rows: 1

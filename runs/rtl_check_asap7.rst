@@ -115,6 +115,26 @@ check on ASAP7. On release-14's ``6_final.odb``:
 The failing run is the stand-in's bad case: the patch moves the stream's
 hold back to the unsynchronized view, which the layout does not have.
 
+Sign-off at 0952774
+-------------------
+
+``make signoff RECORD=1`` and ``make handoff`` ran again at 0952774 on run
+release-14's build. No stage was rebuilt, and ``runs/signoff.csv`` and the
+views came out unchanged.
+
+::
+
+   OPEN  rtl          2 of 5 items passed, 1270 s
+   SIGNOFF OPEN tisc_asap7 (not signed off): 28 passed; open: rtl; not applicable: frozen, macros, antenna, levels, record
+   SIGNOFF PASS tisc_sg13g2: 30 passed; not applicable: frozen, macros, levels, record
+   rtl_wrapped: 6_final.odb matches the RTL with the wrappers' cells
+   rtl_wrapped: FAIL tool: sign-off's rtl check rejects rtl_check_side_by_side against its RTL, although each
+     synchronizer alone matches its RTL and the same netlist matches the RTL with the wrappers' cells
+   check_clock_slew: RESULT SS func: 8836 pins, worst 105.8 ps at clock_u_control_u_config_copy_u_copy_gate_gate_l1_0/A, ..., 20 over
+   check_clock_slew: RESULT FF func: 8836 pins, worst 100.7 ps at g_lane[12].u_lane/u_skew_gate/gate/CLK, ..., 10 over
+   asap7 handoff test: passed
+   sg13g2 handoff test: passed
+
 Not done
 --------
 

@@ -561,6 +561,26 @@ before detailed routing. Area is the cell area of the placed design.
      - DRC passed on both
      - as above
      - `APB reset seen from clk <apb_reset_sync.rst>`_
+   * - rtl-check
+     - ASAP7
+     - synthesis and floorplan of six RTL variants between release 1.3 and 1.4, signoff --only rtl on each: an enable of config_acknowledge from a reset synchronizer brings out a fault of the check; small cases and a stand-in with the wrappers' cells in the reference
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - not kept
+     - `Sign-off's rtl check on ASAP7 <rtl_check_asap7.rst>`_
+   * - release-14
+     - both
+     - make signoff RECORD=1 and make handoff again at 0952774 (rtl check listed as a tool fault, stand-in added) in the same build, no stage rebuilt: IHP SIGNOFF PASS, ASAP7 SIGNOFF OPEN (rtl listed), the stand-in passes, our clock slew check fails on ASAP7
+     - as above
+     - 0
+     - as above
+     - 0
+     - DRC passed on both
+     - as above
+     - `Sign-off's rtl check on ASAP7 <rtl_check_asap7.rst>`_
 
 "Not kept" marks a figure that the run printed but that was not saved before
 the next run replaced its reports. The placed pictures of place-repair are
