@@ -225,7 +225,8 @@ $(foreach kit,$(KITS),$(eval $(call kit_checks,$(kit))))
 # Each script must refuse a damaged input with the line named below. The cases start from the
 # placed databases, as the floorplan check's case does. The gate-level reset case simulates the
 # netlist of the reset check's own case, a flop of apb_pslverr without its reset. The clock slew
-# case reads the final ASAP7 layout and sign-off's parasitics, so it follows make signoff.
+# case reads the final ASAP7 layout and sign-off's parasitics, so it follows make signoff. The RTL
+# stand-in's case compares that layout with the RTL of a sign-off fault, the unsynchronized hold.
 BAD := $(CHECKS_OUT)/bad
 
 # $(1) command, $(2) name of its log in $(BAD)
@@ -260,6 +261,10 @@ checks-bad: ci-place
 	$(ODB_PYTHON) tests/cases/clock_slew_weak_leaf.py $(BUILD)/asap7/6_final.odb $(BAD)/weak_leaf.odb
 	@$(call refused,$(call clock_slew,asap7,$(BAD)/weak_leaf.odb,$(BAD)/clock_slew),clock_slew)
 	@grep -E "FAIL SS func clk: .* \(HB1xp67_ASAP7_75t_R\), over the SDC limit" $(BAD)/clock_slew.log
+	mkdir -p $(BAD)/rtl_patched && cp rtl/*.sv $(BAD)/rtl_patched/
+	patch -s -d $(BAD)/rtl_patched -p2 < tests/cases/apb_reset_unsynchronized_hold.patch
+	@$(call refused,python3 scripts/rtl_wrapped.py layout $(BAD)/rtl_wrapped --rtl $(BAD)/rtl_patched --threads $(THREADS),rtl_wrapped)
+	@grep "FAIL the final netlist differs from the RTL with the wrappers' cells" $(BAD)/rtl_wrapped.log
 	@echo "checks-bad: every bad case was refused"
 
 # SIGN-OFF

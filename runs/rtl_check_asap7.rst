@@ -112,8 +112,10 @@ check on ASAP7. On release-14's ``6_final.odb``:
      - fail: ``m_axis_tvalid`` and 1,715 registers' next states differ,
        196 s
 
-The failing run is the stand-in's bad case: the patch moves the stream's
-hold back to the unsynchronized view, which the layout does not have.
+The failing run is the stand-in's bad case, which ``make checks-bad``
+repeats (``--rtl`` with a patched copy of ``rtl/``): the patch moves the
+stream's hold back to the unsynchronized view, which the layout does not
+have.
 
 Sign-off at 0952774
 -------------------

@@ -41,6 +41,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("what", choices=["layout", "cases"],
                     help="the final ASAP7 layout against the RTL with the wrappers' cells, or the small cases")
 parser.add_argument("work", help="folder for the configurations and sign-off's output")
+parser.add_argument("--rtl", help="a folder to take the RTL files from in place of rtl/ (layout only)")
 parser.add_argument("--threads", type=int, default=4)
 arguments = parser.parse_args(sys.argv[1:])
 
@@ -175,6 +176,14 @@ if arguments.what == "layout":
     files = wrapped_files(design["files"], models)
     if files is None:
         finish()
+    if arguments.rtl:
+        folder = os.path.abspath(arguments.rtl)
+        files = [f"{folder}/{os.path.basename(path)}" if path.startswith(f"{ROOT}/rtl/") else path for path in files]
+        missing = [path for path in files if not os.path.isfile(path)]
+        if missing:
+            fail(f"there is no file {missing[0]}")
+            finish()
+        note(f"RTL from {folder}")
     design["files"] = files
     with open(f"{work}/design.json", "w") as file:
         json.dump(design, file, indent=2)
