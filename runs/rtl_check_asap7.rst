@@ -117,12 +117,13 @@ repeats (``--rtl`` with a patched copy of ``rtl/``): the patch moves the
 stream's hold back to the unsynchronized view, which the layout does not
 have.
 
-Sign-off at 0952774
+Sign-off at 11c35eb
 -------------------
 
-``make signoff RECORD=1`` and ``make handoff`` ran again at 0952774 on run
-release-14's build. No stage was rebuilt, and ``runs/signoff.csv`` and the
-views came out unchanged.
+``make signoff RECORD=1`` and ``make handoff`` ran again at 0952774 and at
+11c35eb on run release-14's build, and ``make checks-bad`` at 11c35eb. No
+stage was rebuilt, and ``runs/signoff.csv`` and the views came out
+unchanged. The lines below are from 11c35eb, where 0952774 gave the same.
 
 ::
 
@@ -136,6 +137,8 @@ views came out unchanged.
    check_clock_slew: RESULT FF func: 8836 pins, worst 100.7 ps at g_lane[12].u_lane/u_skew_gate/gate/CLK, ..., 10 over
    asap7 handoff test: passed
    sg13g2 handoff test: passed
+   rtl_wrapped: FAIL the final netlist differs from the RTL with the wrappers' cells, see .../checks/bad/rtl_wrapped/signoff
+   checks-bad: every bad case was refused
 
 Not done
 --------

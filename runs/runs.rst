@@ -573,7 +573,7 @@ before detailed routing. Area is the cell area of the placed design.
      - `Sign-off's rtl check on ASAP7 <rtl_check_asap7.rst>`_
    * - release-14
      - both
-     - make signoff RECORD=1 and make handoff again at 0952774 (rtl check listed as a tool fault, stand-in added) in the same build, no stage rebuilt: IHP SIGNOFF PASS, ASAP7 SIGNOFF OPEN (rtl listed), the stand-in passes, our clock slew check fails on ASAP7
+     - make signoff RECORD=1, make handoff and make checks-bad again at 0952774 and at 11c35eb (rtl check listed as a tool fault, stand-in added) in the same build, no stage rebuilt: IHP SIGNOFF PASS, ASAP7 SIGNOFF OPEN (rtl listed), the stand-in passes, our clock slew check fails on ASAP7
      - as above
      - 0
      - as above
