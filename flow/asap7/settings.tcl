@@ -105,6 +105,7 @@ set tree_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set tree_pins {A Y}
 set clock_gate_pins {{ICGx*_ASAP7_75t_* CLK GCLK}}
+set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 set leaf_size 20                        ;# registers per leaf driver, about 25 fF with the wire
 set tree_fanout 10
 set gate_fanout 2

@@ -168,6 +168,7 @@ set gate_registers [dict create]
 set free_registers [dict create]
 set region_registers [dict create]
 set tap_pins [dict create]
+set tree_gates {}
 
 proc is_gate {iterm} {
   set master [[[$iterm getInst] getMaster] getName]
@@ -206,6 +207,7 @@ foreach clock_port $tree_clocks {
       dict lappend region_registers "$clock_port $region" $iterm
       continue
     }
+    lappend tree_gates $inst
     set gated_net [[gate_output $inst] getNet]
     set registers {}
     foreach load [$gated_net getITerms] {
@@ -305,29 +307,40 @@ foreach clock_port $tree_clocks {
 global_connect
 
 # SIZING
-# Each tree cell takes the smallest size whose slew at the slow corner stays under the target at
-# every load pin. Every cell over the target moves up one size in each round, and the wires are
+# Each tree cell and clock gate takes the smallest size whose slew at the slow corner stays under
+# the target at every load pin. Gates are sized too, because ASAP7's ICGx1 reached 130 ps on a
+# gate subtree's two top buffers, and its registers arrived late enough that the gates were hung
+# high in the tree. Every cell over the target moves up one size in each round, and the wires are
 # estimated again between rounds, because a new cell leaves its nets without wire parasitics.
 # The clock nets get wire parasitics only once the SDC has been read with the tree built.
 read_constraints_with_tree
 
+proc output_iterm {inst} {
+  if {$inst in $::tree_gates} {
+    return [gate_output $inst]
+  }
+  return [$inst findITerm $::tree_output]
+}
+
+proc load_iterms {inst} {
+  lmap iterm [[[output_iterm $inst] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
+
 proc worst_load_slew {inst} {
   set worst 0.0
-  foreach iterm [[[$inst findITerm $::tree_output] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set pin [sta::find_pin [$iterm getName]]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
+  foreach iterm [load_iterms $inst] {
+    set pin [sta::find_pin [$iterm getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   return $worst
 }
 
-# Leaf drivers, whose loads are registers, take the leaf target. Every other tree cell drives
-# tree cells or gates and takes the faster upper target, which shortens the insertion delay at
-# little cost, since those cells are few.
+# Leaf drivers, whose loads are registers, take the leaf target. Every other tree cell, and every
+# gate, drives tree cells or gates and takes the faster upper target, which shortens the insertion
+# delay at little cost, since those cells are few.
 proc slew_target {inst} {
-  foreach iterm [[[$inst findITerm $::tree_output] getNet] getITerms] {
-    if {[$iterm isInputSignal] && ([[$iterm getInst] getName] in $::tree_cell_names || [is_gate $iterm])} {
+  foreach iterm [load_iterms $inst] {
+    if {[[$iterm getInst] getName] in $::tree_cell_names || [is_gate $iterm]} {
       return [lindex $::tree_slew_target 1]
     }
   }
@@ -338,7 +351,7 @@ proc cells_over_target {} {
   estimate_parasitics -placement
   set ::tree_cell_names [lmap inst $::tree_cells {$inst getName}]
   set over {}
-  foreach inst $::tree_cells {
+  foreach inst [concat $::tree_cells $::tree_gates] {
     if {[worst_load_slew $inst] > [slew_target $inst]} {
       lappend over $inst
     }
@@ -350,9 +363,13 @@ proc size_tree {} {
   for {set round 1} {$round <= 2 * [llength $::tree_buffers]} {incr round} {
     set resized 0
     foreach inst [cells_over_target] {
-      set index [lsearch -exact $::tree_buffers [[$inst getMaster] getName]]
-      if {$index < [llength $::tree_buffers] - 1} {
-        replace_cell [$inst getName] [lindex $::tree_buffers $index+1]
+      set sizes [expr {$inst in $::tree_gates ? $::gate_sizes : $::tree_buffers}]
+      set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+      if {$index < 0} {
+        error "[$inst getName] is a [[$inst getMaster] getName], which is not among the sizes $sizes"
+      }
+      if {$index < [llength $sizes] - 1} {
+        replace_cell [$inst getName] [lindex $sizes $index+1]
         incr resized
       }
     }
@@ -526,14 +543,29 @@ lappend lines "clock tree cells added: [llength $tree_cells]"
 dict for {master count} $sizes {
   lappend lines [format "  %-28s %5d" $master $count]
 }
+set gate_counts [dict create]
+foreach inst $tree_gates {
+  dict incr gate_counts [[$inst getMaster] getName]
+}
+lappend lines "clock gates: [llength $tree_gates]"
+dict for {master count} $gate_counts {
+  lappend lines [format "  %-28s %5d" $master $count]
+}
 set over 0
+set gates_over 0
 set tree_cell_names [lmap inst $tree_cells {$inst getName}]
 foreach inst $tree_cells {
   if {[worst_load_slew $inst] > [slew_target $inst]} {
     incr over
   }
 }
+foreach inst $tree_gates {
+  if {[worst_load_slew $inst] > [slew_target $inst]} {
+    incr gates_over
+  }
+}
 lappend lines "tree cells over their slew target (leaf, upper: $tree_slew_target): $over"
+lappend lines "clock gates over the upper target: $gates_over"
 lappend lines "region pads by arrival: [llength $pads]"
 foreach pad $pads {
   lappend lines "  $pad"

@@ -80,6 +80,7 @@ set tree_clocks {clk apb_clk}
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_pins {A X}
 set clock_gate_pins {{sg13g2_slgcp_1 CLK GCLK}}
+set gate_sizes {sg13g2_slgcp_1}           ;# the kit's one gate with a test enable
 set leaf_size 8
 set tree_fanout 8
 set gate_fanout 2
