@@ -118,6 +118,10 @@ set port_register_spread 44             ;# ps, 5% of the clk period, from the me
 set gate_skew {}
 # Skew of a region's free registers after the latest region, as region and skew
 set region_skew {}
+# Pads are about 18 ps, and the regions' means lie within a few ps of each other once the gates are
+# sized. At half a pad the regions took pads in turn, and the stage ended with the lane band 17 ps
+# early, 33 ps more insertion and the port registers within 32 ps of the mean.
+set pad_fraction 0.6
 
 # TIMING REPAIR
 set setup_margin 5                      ;# ps

@@ -474,9 +474,13 @@ proc gates_by_arrival {pass} {
 
 # REGIONS BY ARRIVAL
 # Every region of a clock should arrive with the latest one, or by its own skew after it. A region
-# whose free registers are early by more than half a pad's delay gets one more pad ahead of its
-# tap in each round. Gates then follow their region's free registers again, until neither step
-# changes the tree.
+# whose free registers are early by more than pad_fraction of a pad's delay gets one more pad ahead
+# of its tap in each round. Gates then follow their region's free registers again, until neither
+# step changes the tree. A kit without pad_fraction pads at half a pad.
+if {![info exists pad_fraction]} {
+  set pad_fraction 0.5
+}
+
 proc regions_by_arrival {pass} {
   global region_registers free_registers tap_pins tree_cells tree_buffers pads
   set changed 0
@@ -495,7 +499,7 @@ proc regions_by_arrival {pass} {
       set node [new_driver clock_${clock_port}_${region}_balance${pass}_$round [lindex $tree_buffers 0] [list [pin_node $tap]]]
       [lindex $node 0] connect $net
       set delay [expr {[arrival $tap] - [arrival [lindex $node 0]]}]
-      if {$latest - $mean > $delay / 2} {
+      if {$latest - $mean > $delay * $::pad_fraction} {
         dict set tap_pins $key [lindex $node 0]
         lappend pads [format "pass %d round %d: %s %s %.3f early, pad of %.3f" $pass $round $clock_port $region [expr {$latest - $mean}] $delay]
         incr padded
