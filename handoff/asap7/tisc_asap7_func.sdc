@@ -39,8 +39,8 @@ set input_min 0
 # CLOCK ARRIVALS
 # Each budget counts from the clock's arrival at one register, the one nearest the mean
 # arrival of that clock's registers at every corner of the routed block.
-set clk_arrival [list -clock clk -reference_pin [get_pins {u_backend/corrector\[11\].unit/r9_product_top\[5\]$_DFF_P_/CLK}]]
-set apb_arrival [list -clock apb_clk -reference_pin [get_pins {u_control/u_apb_registers/reg_skew_value\[32\]$_SDFFE_PP0P_/CLK}]]
+set clk_arrival [list -clock clk -reference_pin [get_pins {u_backend/corrector\[3\].unit/r8_coef\[1\]$_DFF_P_/CLK}]]
+set apb_arrival [list -clock apb_clk -reference_pin [get_pins {u_control/u_apb_registers/reg_offset_value\[105\]$_SDFFE_PP0P_/CLK}]]
 
 # LANE INPUTS
 set lane_inputs [get_ports {lane_data[*] lane_busy[*]}]
