@@ -539,37 +539,34 @@ check_placement -verbose
 # REPORT
 estimate_parasitics -placement
 read_constraints_with_tree
-set sizes [dict create]
-foreach inst $tree_cells {
-  dict incr sizes [[$inst getMaster] getName]
+
+proc master_lines {title insts} {
+  set counts [dict create]
+  foreach inst $insts {
+    dict incr counts [[$inst getMaster] getName]
+  }
+  set lines [list "$title: [llength $insts]"]
+  dict for {master count} $counts {
+    lappend lines [format "  %-28s %5d" $master $count]
+  }
+  return $lines
 }
-lappend lines "clock tree cells added: [llength $tree_cells]"
-dict for {master count} $sizes {
-  lappend lines [format "  %-28s %5d" $master $count]
+
+proc count_over_target {insts} {
+  set count 0
+  foreach inst $insts {
+    if {[worst_load_slew $inst] > [slew_target $inst]} {
+      incr count
+    }
+  }
+  return $count
 }
-set gate_counts [dict create]
-foreach inst $tree_gates {
-  dict incr gate_counts [[$inst getMaster] getName]
-}
-lappend lines "clock gates: [llength $tree_gates]"
-dict for {master count} $gate_counts {
-  lappend lines [format "  %-28s %5d" $master $count]
-}
-set over 0
-set gates_over 0
+
+lappend lines {*}[master_lines "clock tree cells added" $tree_cells]
+lappend lines {*}[master_lines "clock gates" $tree_gates]
 set tree_cell_names [lmap inst $tree_cells {$inst getName}]
-foreach inst $tree_cells {
-  if {[worst_load_slew $inst] > [slew_target $inst]} {
-    incr over
-  }
-}
-foreach inst $tree_gates {
-  if {[worst_load_slew $inst] > [slew_target $inst]} {
-    incr gates_over
-  }
-}
-lappend lines "tree cells over their slew target (leaf, upper: $tree_slew_target): $over"
-lappend lines "clock gates over the upper target: $gates_over"
+lappend lines "tree cells over their slew target (leaf, upper: $tree_slew_target): [count_over_target $tree_cells]"
+lappend lines "clock gates over the upper target: [count_over_target $tree_gates]"
 lappend lines "region pads by arrival: [llength $pads]"
 foreach pad $pads {
   lappend lines "  $pad"
