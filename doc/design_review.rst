@@ -285,11 +285,12 @@ Findings
        slow, 127.2 ps at typical) and failed on ASAP7: 18 pins over 85 ps at
        SS and 27 over 60 ps at TT, on the lane band's top net, which drives
        the 24 lane gates, and on two gates' outputs, up to 109.9 ps. Sign-off's
-       figure at the registers' clock pins was 50.7 ps. ASAP7's release 1.3
-       is held back for it, and the tree stage is to be mended. Run
-       release-14, with the same tree stage: IHP passed (181.4 ps, 118.6 ps),
-       and ASAP7 failed on the same nets (20 pins over 85 ps at SS, 27 over
-       60 ps at TT, up to 105.8 ps).
+       figure at the registers' clock pins was 50.7 ps. Run release-14,
+       with the same tree stage: IHP passed (181.4 ps, 118.6 ps), and ASAP7
+       failed on the same nets (20 pins over 85 ps at SS, 27 over 60 ps at
+       TT, up to 105.8 ps). Run release-15, with the clock gates sized by
+       the tree stage: ASAP7 passed (67.8 ps at SS, 47.8 ps at TT, 39.6 ps
+       at FF), and IHP's layout was rebuilt unchanged.
    * - C3
      - note
      - The stock tree's 1,495 cells on IHP, mostly sg13g2_buf_16, held about

@@ -3,9 +3,9 @@ Cumbres-TISC integration notes
 
 Cumbres-TISC is a flat hard block, one per converter channel, with a notch at
 its southwest corner that holds the converter's clock-phase generator. The
-same RTL is delivered on two kits. Release 1.4 repairs how the block's
-``clk`` side sees ``apb_rst_n`` and re-implements both kits from the RTL. The
-chip takes:
+same RTL is delivered on two kits. Release 1.5 re-implements the ASAP7 kit
+with the clock gates sized by the tree stage, and keeps release 1.4's IHP
+layout. The chip takes:
 
 .. list-table::
    :header-rows: 1
@@ -16,26 +16,21 @@ chip takes:
      - Status
      - Run
    * - ASAP7, ``clk`` 1.125 GHz, ``apb_clk`` 200 MHz
-     - ``tisc_asap7`` (release 1.4)
-     - ``handoff/asap7/`` of commit bd423ba
-     - not signed off, two listed misses
-     - release-14
+     - ``tisc_asap7`` (release 1.5)
+     - ``handoff/asap7/`` of commit 7820c1a
+     - not signed off, one listed miss of the tool
+     - release-15
    * - IHP SG13G2, ``clk`` 183 MHz, ``apb_clk`` 50 MHz
      - ``tisc_sg13g2`` (release 1.4)
      - ``handoff/sg13g2/`` of commit bd423ba
      - signed off
-     - release-14
+     - release-14, rebuilt unchanged in release-15
 
-The ASAP7 layout of release 1.4 has two listed misses. Our clock slew check
-finds 20 clock-network pins over the SDC's 85 ps at SS (up to 105.8 ps), 10
-at FF (up to 100.7 ps) and 27 over the typical bar of 60 ps (up to 98.1 ps
-at TT), on the lane band's top
-clock net and two clock gates' outputs. Sign-off's setup and hold checks
-include those slews, and pass. Sign-off's ``rtl`` check fails on a fault of
-its own with the ASAP7 reset synchronizer (project README, Tools), and
+Sign-off's ``rtl`` check fails on the ASAP7 layout of release 1.5 on a fault
+of its own with the ASAP7 reset synchronizer (project README, Tools), and
 the same check with the wrappers' cells in the reference proves the final
-netlist equal to the RTL. Release 1.2's ASAP7 views are signed off but carry
-the three faults that release 1.4 repairs, so the chip takes release 1.4's.
+netlist equal to the RTL. Every other sign-off check passes, and so do our
+own, the clock slew check at every clock-network pin included.
 The outline, the notch and every pin stay as in release 1.2 on both kits:
 ``make handoff`` compared each new abstract with release 1.2's and found
 them equal.
@@ -46,8 +41,46 @@ interface specification, and sizes, budgets and the floorplan in the
 Cumbres-TISC specification. Every figure below names the run that produced
 it. Figures of run release-9 were measured by ``make handoff`` on release
 1.1's layouts, which release 1.2's ECO levels repeat (run release-10), those
-of run release-13 on release 1.3's, and those of run release-14 on release
-1.4's.
+of run release-13 on release 1.3's, those of run release-14 on release
+1.4's, and those of run release-15 on release 1.5's ASAP7 layout.
+
+Changes in release 1.5
+----------------------
+
+For software nothing changes. For the chip, on ASAP7 alone:
+
+- The clock gates are sized (ICGx2 to ICGx4 in place of ICGx1), so every
+  pin of both clock networks now meets the SDC's clock-path limit of 85 ps
+  at every corner, up to 67.8 ps at SS, 47.8 ps at TT and 39.6 ps at FF.
+  Release 1.4 reached 105.8 ps at SS at the gates' outputs and on the lane
+  band's top net.
+- The insertion delay is shorter. The mean arrivals at the block's
+  registers, from ``make handoff`` on run release-15:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Corner
+       - ``clk``, release 1.4 / 1.5
+       - ``apb_clk``, release 1.4 / 1.5
+     * - SS
+       - 266.8 / 246.9 ps
+       - 180.6 / 178.8 ps
+     * - TT
+       - 196.1 / 180.9 ps
+       - 126.2 / 128.6 ps
+     * - FF
+       - 156.3 / 143.7 ps
+       - 95.9 / 100.0 ps
+
+  Sign-off's port register spread is 15.8 ps (release 1.4: 21.9 ps).
+- Every Liberty model and both SDC files change. The abstract, the
+  supplement, the supply pins and the feed points are unchanged. The static
+  IR drop is 1.30%, and in sign-off's power report on the workload at the
+  typical corner the block takes 35.95 mW, of which the clock network
+  3.69 mW.
+- The hand-off test of run release-15 passes at every corner and in both
+  modes with no optimism: the largest pessimism is 3.24 ps (bound 3.27 ps).
 
 Changes in release 1.4
 ----------------------
@@ -114,9 +147,10 @@ For the chip:
   on ASAP7 (bound 3.28 ps) and 9.8 ps on IHP (bound 10.9 ps).
 
 An ASAP7 chip that took release 1.2's views (``tisc_asap7_eco``) takes
-release 1.4's in their place, with the changes of release 1.3 below as well.
-The pins and the abstract are the same. The Liberty models, SDC and netlist
-are new, and the mean ``clk`` arrival at SS moves from 295.9 ps to 266.8 ps.
+release 1.5's in their place, with the changes of releases 1.3 and 1.4 as
+well. The pins and the abstract are the same. The Liberty models, SDC and
+netlist are new, and the mean ``clk`` arrival at SS moves from 295.9 ps to
+246.9 ps.
 
 Changes in release 1.3
 ----------------------
@@ -590,7 +624,7 @@ measured the IR drop, and the hand-off test checks that they agree.
      - M9 on the north edge and on the south edge east of the notch, M8 on
        the east edge and on the west edge above the notch
      - 83 / 86
-     - 1.30% (release-14), limit 2%
+     - 1.30% (release-15), limit 2%
    * - IHP SG13G2
      - TopMetal1 on the north edge and on the south edge east of the notch
      - 35 / 35
@@ -658,7 +692,7 @@ must settle by the arrival plus its budget, and an output is valid from the
 next edge's arrival less its budget. Inputs must hold until the arrival, and
 outputs change no earlier than it.
 
-.. list-table:: ASAP7 (release-14), ps after the edge at the clock pin
+.. list-table:: ASAP7 (release-15), ps after the edge at the clock pin
    :header-rows: 1
 
    * - Corner
@@ -668,23 +702,23 @@ outputs change no earlier than it.
      - ``sel_phase`` valid by
      - stream valid by
    * - SS
-     - 266.8
-     - 180.6
-     - 621.8
-     - 755.6
-     - 710.6
+     - 246.9
+     - 178.8
+     - 601.9
+     - 735.7
+     - 690.7
    * - TT
-     - 196.1
-     - 126.2
-     - 551.1
-     - 684.9
-     - 639.9
+     - 180.9
+     - 128.6
+     - 535.9
+     - 669.7
+     - 624.7
    * - FF
-     - 156.3
-     - 95.9
-     - 511.3
-     - 645.1
-     - 600.1
+     - 143.7
+     - 100.0
+     - 498.7
+     - 632.5
+     - 587.5
 
 .. list-table:: IHP SG13G2 (release-14), ns after the edge at the clock pin
    :header-rows: 1

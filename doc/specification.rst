@@ -867,11 +867,12 @@ Changes since the freeze
 The outline is unchanged. The RTL has had three changes since the freeze,
 and ``rtl/`` holds all of them. Release 1.2 made the second as an ECO on
 release 1.1's layout, and release 1.3 built both kits with it from ``rtl/``.
-Release 1.4 built both kits with the third (run release-14), and the chip
-takes both layouts. The ASAP7 one is not signed off: its clock slew reaches
-105.8 ps at SS against the SDC's 85 ps, and sign-off's ``rtl`` check fails
-on a fault of the check, while the same check with the wrappers' cells in
-the reference passes.
+Release 1.4 built both kits with the third (run release-14). Release 1.5
+rebuilt ASAP7 with sized clock gates (run release-15), which brought every
+clock-network pin under the SDC's clock-path limit, and the chip takes that
+layout and release 1.4's IHP layout. The ASAP7 one is not signed off:
+sign-off's ``rtl`` check fails on a fault of the check, while the same check
+with the wrappers' cells in the reference passes.
 
 .. list-table::
    :header-rows: 1
@@ -1017,6 +1018,9 @@ both clocks and both kits:
   meets the target at all its loads: 70 ps (ASAP7) or 0.17 ns (IHP) for leaf
   drivers, and 45 ps or 0.10 ns for the cells above them, which are few and
   set most of the insertion delay.
+- Every clock gate drives tree buffers and takes the upper target in the same
+  way. On ASAP7 it is sized from ICGx1 up to ICGx5. IHP has one gate with a
+  test enable, ``sg13g2_slgcp_1``, so its gates keep that size.
 
 Equal stage counts do not give equal arrivals, because a gate is slower than
 a buffer and the regions differ in size. Two steps therefore work on arrival
@@ -1024,8 +1028,9 @@ at the slow corner, with the placement's wire estimates. A gate whose
 registers arrive more than half a stage after its region's free registers
 takes its clock one stage higher, and a gate whose registers are as early gets
 a buffer ahead of its clock pin. A region whose free registers are early
-against the latest region gets a pad ahead of its tap. The two steps repeat
-until neither changes the tree. The stage reports the mean arrival of gated
+against the latest region by more than half a pad (on ASAP7 0.6 of a pad,
+about 11 ps) gets a pad ahead of its tap. The two steps repeat until neither
+changes the tree. The stage reports the mean arrival of gated
 and free registers in each region at both corners, and stops when a port
 register of either clock lies outside the spread at either corner.
 

@@ -581,6 +581,36 @@ before detailed routing. Area is the cell area of the placed design.
      - DRC passed on both
      - as above
      - `Sign-off's rtl check on ASAP7 <rtl_check_asap7.rst>`_
+   * - tree-10
+     - ASAP7
+     - clock tree stage of 1cb50a8 rebuilt, then with the clock gates sized (ICGx1 to ICGx5): gate nets from 132.5 to 44.0 ps at SS in the stage's estimate, 3 gates moved instead of 46, but 15 pads and the port registers 32.0 ps from the mean; with pads at 0.6 of a pad, 4 pads and 18.5 ps
+     - -103.5 ps (after the tree, pads at 0.6)
+     - -2,270 ps
+     - -64.6 ps (fast, after the tree)
+     - none
+     - not run
+     - not kept
+     - `ASAP7 clock slew <asap7_clock_slew.rst>`_
+   * - release-15
+     - IHP
+     - make signoff RECORD=1 from an empty build folder at 1b3588f, then the tree stage again at 3f1d40a: databases and views equal to release-14's, SIGNOFF PASS, our checks pass
+     - +0.033 ns (sign-off, slow)
+     - 0
+     - +0.035 ns (fast)
+     - 0
+     - 0 router violations, DRC passed
+     - 1.036 mm2, 67,344 cells
+     - `ASAP7 clock slew <asap7_clock_slew.rst>`_
+   * - release-15
+     - ASAP7
+     - make from an empty build folder at 3f1d40a to GDS (no ECO needed), make handoff, then make signoff-asap7 RECORD=1 at 7820c1a: SIGNOFF OPEN (rtl listed), our checks pass, the clock slew check included
+     - +45.2 ps (sign-off, SS)
+     - 0
+     - +5.7 ps (FF)
+     - 0
+     - 0 router violations, DRC passed
+     - 8,233 um2, 60,463 cells
+     - `ASAP7 clock slew <asap7_clock_slew.rst>`_
 
 "Not kept" marks a figure that the run printed but that was not saved before
 the next run replaced its reports. The placed pictures of place-repair are
@@ -588,9 +618,12 @@ the next run replaced its reports. The placed pictures of place-repair are
 release-2 and release-3 are ``asap7_routed.png`` and ``sg13g2_routed.png``,
 those of release-13 are ``asap7_release13_routed.png`` and
 ``sg13g2_release13_routed.png``, those of release-14 are
-``asap7_release14_routed.png`` and ``sg13g2_release14_routed.png``, and the final cells by unit, the same in release-7 to release-10, are
+``asap7_release14_routed.png`` and ``sg13g2_release14_routed.png``, ASAP7's
+of release-15 is ``asap7_release15_routed.png``, and the final cells by unit, the same in release-7 to release-10, are
 ``asap7_units.png`` and ``sg13g2_units.png``. The STATUS ECO's regions in
 release-10 are ``asap7_eco_region.png`` and ``sg13g2_eco_region.png``. The
 reference model's loop studies are in the ``model_*.txt`` excerpts. The
 clock trees of release 1.3 over the floorplan, at the clock tree stage of
-release-13, are ``asap7_clock_tree.png`` and ``sg13g2_clock_tree.png``.
+release-13, are ``asap7_clock_tree.png`` and ``sg13g2_clock_tree.png``, and
+ASAP7's of release 1.5, at the clock tree stage of release-15, is
+``asap7_release15_clock_tree.png``.

@@ -3,19 +3,19 @@ tisc_asap7,bench_convergence_cycles,7397
 tisc_asap7,bench_latency_cycles,12
 tisc_asap7,bench_planted_skew_codes,64
 tisc_asap7,bench_samples_per_cycle,12
-tisc_asap7,cell_area_um2,8283.15
+tisc_asap7,cell_area_um2,8232.54
 tisc_asap7,core_area_um2,17917
 tisc_asap7,die_area_um2,18500.1
 tisc_asap7,excepted_endpoints,2498
 tisc_asap7,exceptions,21
-tisc_asap7,hold_slack_ns,0.004327
+tisc_asap7,hold_slack_ns,0.005742
 tisc_asap7,max_delays_ns,15.8888
 tisc_asap7,period_ns,0.8888
-tisc_asap7,power_mw,36.0616
-tisc_asap7,setup_slack_ns,0.035856
+tisc_asap7,power_mw,35.9465
+tisc_asap7,setup_slack_ns,0.045184
 tisc_asap7,synth_cells,59101
 tisc_asap7,timed_endpoints,31491
-tisc_asap7,wire_length_um,269015
+tisc_asap7,wire_length_um,268254
 tisc_asap7_eco,bench_convergence_cycles,7397
 tisc_asap7_eco,bench_latency_cycles,12
 tisc_asap7_eco,bench_planted_skew_codes,64
