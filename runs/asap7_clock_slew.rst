@@ -55,7 +55,7 @@ Results
 Run release-15 rebuilt both kits from an empty build folder at 3f1d40a.
 ``make handoff`` at 3f1d40a and ``make signoff-asap7 RECORD=1`` at 7820c1a,
 with the new ASAP7 views committed, followed on the same build. IHP's
-databases and views came out unchanged.
+views and sign-off figures came out unchanged.
 
 .. list-table::
    :header-rows: 1

@@ -593,7 +593,7 @@ before detailed routing. Area is the cell area of the placed design.
      - `ASAP7 clock slew <asap7_clock_slew.rst>`_
    * - release-15
      - IHP
-     - make signoff RECORD=1 from an empty build folder at 1b3588f, then the tree stage again at 3f1d40a: databases and views equal to release-14's, SIGNOFF PASS, our checks pass
+     - make signoff RECORD=1 from an empty build folder at 1b3588f, then the tree stage again at 3f1d40a: views and sign-off figures equal to release-14's, SIGNOFF PASS, our checks pass
      - +0.033 ns (sign-off, slow)
      - 0
      - +0.035 ns (fast)
