@@ -54,8 +54,9 @@ For software nothing changes. For the chip, on ASAP7 alone:
   at every corner, up to 67.8 ps at SS, 47.8 ps at TT and 39.6 ps at FF.
   Release 1.4 reached 105.8 ps at SS at the gates' outputs and on the lane
   band's top net.
-- The insertion delay is shorter. The mean arrivals at the block's
-  registers, from ``make handoff`` on run release-15:
+- The ``clk`` insertion delay is shorter, and ``apb_clk``'s moves by a few
+  ps. The mean arrivals at the block's registers, from ``make handoff`` on
+  run release-15, counted from the edge at the block's clock pin:
 
   .. list-table::
      :header-rows: 1

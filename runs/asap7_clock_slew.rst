@@ -26,11 +26,11 @@ placement wires on M5 and M6) at every clock net:
     99.4 ps  g_lane[9].u_lane/offset_clk               ICGx1    2 buffers, 19.6 x 10.0 um
 
 The slow gates also made their registers late, so the arrival step moved
-the gates up the tree (46 moves), until 22 of the 24 lane gates hung on the
-lane band's top net. That net drives only gates and buffers, so it is routed
+the gates up the tree (46 moves), until 22 lane gates hung on the lane
+band's top net. That net drives only gates and buffers, so it is routed
 on the signal layers, where the same estimate with M2 and M3 wires gives
-197.8 ps. The stage had counted 5 tree cells over their target and no gate,
-since gates were not counted.
+197.8 ps. The stage had counted 5 tree cells over their target, and it did
+not count gates.
 
 Fix
 ---
